@@ -44,7 +44,8 @@ set spine_inputs [get_ports {cmd_* wr_data* wr_pred* acc_rd_valid* acc_rd_row* a
 set spine_outputs [get_ports {rd_data* acc_rd_data*}]
 set ring_inputs [get_ports {ring_wr_in* ring_rd_in*}]
 set ring_outputs [get_ports {ring_wr_out* ring_rd_out*}]
-set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_enable [get_ports scan_en]
+set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
 # budgets from the mean clock arrival
@@ -70,9 +71,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 550 $ring_outputs
   set_output_delay {*}$outside -min 0 $ring_outputs
 
-  # scan ports, idle in this mode
-  set_input_delay {*}$outside -max 500 $scan_inputs
+  # Scan enable, held at 0 in this mode at sign-off and left free in the
+  # flow, so that it keeps the spine-side budget there.
+  set_input_delay {*}$outside -max 500 $scan_enable
+  set_input_delay {*}$outside -min 0 $scan_enable
+
+  # Scan data ports, idle in this mode. The top times its own idle scan ports at
+  # 650 ps in this mode, and the top's port, its wire and the H-tree's skew
+  # between the partition's clock pin and the top's mean arrival leave the
+  # partition about 250 ps of a cycle (run 015), so its scan ports take 750.
+  set_input_delay {*}$outside -max 750 $scan_inputs
   set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max 500 $scan_outputs
+  set_output_delay {*}$outside -max 750 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 }

@@ -122,30 +122,14 @@ kit's files and cell lists in ``flow/settings/asap7.mk``.
 Outline
 ~~~~~~~
 
-The partition is 51.84 x 120.96 um, with a 0.54 um margin between die and
+The partition is 60.48 x 120.96 um, with a 0.54 um margin between die and
 core on every side. Its height is set by its pins (see `Pins`_). Its width is
-set by the cell area after the scan swap at the planned 54% utilization,
-beside the banks and their keep-outs. Both sides are multiples of the grids
-on which the kit's rows, sites and track pitches meet: 2.16 um in height and
-1.728 um in width.
-
-================================================  ===========
-partition width, from synthesis                   um2 or um
-================================================  ===========
-standard cells after synthesis (5e6c1a1)          2,373
-scan flops, 3,427 x 0.0729 um2 more each          250
-cells after the scan swap                         2,623
-rows needed at 54%                                4,857
-banks and keep-outs, cut from the rows            1,306
-core needed                                       6,163
-core width at a core height of 119.88 um          51.41
-die width, rounded to the 1.728 um grid           51.84
-utilization reached (4,779 um2 of rows)           54.9%
-================================================  ===========
-
-The next step of the grid, 53.568 um, would give 52.6%. Repair, port
-buffers and the clock tree then add to the cells, and the check below allows
-up to 66% once placed. Redo this derivation when the RTL is frozen.
+set by the routed cell area at the planned 54% utilization, beside the banks
+and their keep-outs, as the specification derives it (Cells and area):
+51.84 um, from the cells after the scan swap, filled 64.7% of the rows once
+routed (run 010), and 60.48 um fills 52.9% (run 017). Both sides are
+multiples of the grids on which the kit's rows, sites and track pitches
+meet: 2.16 um in height and 1.728 um in width.
 
 Tile banks
 ~~~~~~~~~~
@@ -302,7 +286,10 @@ On the global routes setup reads about 60 ps worse than on the placement,
 mostly on ring inputs to the staging registers, so slew, load, setup and
 hold are repaired again on those wires before detailed routing. Slew and
 load keep 20% of their limits in hand there, because the routed nets behind
-the write data port buffers came out slower than their global routes. Antennas are checked
+the write data port buffers came out slower than their global routes. A
+hold buffer can be left driving a long wire (422 ps of slew at 60.48 um in
+run 017), so slew is repaired once more behind hold repair, and hold again
+behind that. Antennas are checked
 after global and detailed routing, although the kit's LEF has no antenna
 rules and the kit has no diode, so that rules added later are not passed
 over. Every gap in the rows is then filled with ``FILLER`` cells of the
@@ -339,9 +326,9 @@ the placed DEF and the settings, and fails unless each of these holds.
 ===============  =============================================================
 check            rule
 ===============  =============================================================
-outline          the die is the planned 51.84 x 120.96 um
-utilization      the planned utilization is 54%, and the cells fill between
-                 52% and 66% of the rows
+outline          the die is the planned 60.48 x 120.96 um
+utilization      the planned utilization is 54% once routed, and the placed
+                 cells fill between 44% and 56% of the rows
 banks            four fixed banks in R0 or MY, along the west or north edge,
                  on the M4 track grid, with their pins facing logic rather
                  than an edge or another bank

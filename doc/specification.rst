@@ -249,31 +249,32 @@ The specification's limits (``signoff/tmu_part.limits.toml`` and
 for the top level. These are twice the requirement's planned sizes of
 22,000 and 18,000 cells.
 
-The partition's width follows from its cell area after the scan swap at the
-planned 54% utilization, beside the SRAMs and their keep-outs (1.08 um at the
-sides, 0.54 um at top and bottom). The derivation was made from run 001 and
-is repeated in the flow guide.
+The partition's width follows from its cell area at the planned 54%
+utilization, beside the SRAMs and their keep-outs (1.08 um at the sides,
+0.54 um at top and bottom). It was first derived from the cells after the
+scan swap (run 001), which gave 51.84 um. Routed, that outline held 64.7%
+(run 010): port buffers, repair, the clock tree and 2,364 hold buffers add
+about 10 points to the placed cells. The outline is therefore set from the
+routed cell area.
 
 ==================================================  ==========
 partition width                                     um2 or um
 ==================================================  ==========
-standard cells after synthesis (run 001, 5e6c1a1)   2,373
-scan swap, 3,427 flops at 0.0729 um2 more each      250
-cells after the scan swap                           2,623
-rows needed at 54%                                  4,857
-four SRAMs with their keep-outs, cut from the rows  1,306
-core needed                                         6,163
-core width needed at a core height of 119.88 um     51.41
-outline width, on the 1.728 um grid                 51.84
-rows in the 50.76 x 119.88 um core of that outline  4,779
-utilization reached                                 54.9%
+standard cells, routed at 51.84 um (run 010)        3,092
+rows needed at 54%                                  5,726
+rows at 51.84 um, beside the SRAMs (run 010)        4,779
+core width needed at a core height of 119.88 um     58.66
+die width needed, with the 0.54 um margins          59.74
+outline width, on the 8.64 um grid                  60.48
+rows in the 59.40 x 119.88 um core of that outline  5,815
+utilization reached, routed (run 017)               52.9%
 ==================================================  ==========
 
-The outline keeps a 0.54 um margin round its core, so at 51.84 um the core
-is 50.76 um wide and the cells fill 54.9% of the rows. The next step of the
-grid, 53.568 um, would give 52.6%, and 51.84 um is the nearer to 54%. The
-2,376 um2 of run 005 give 54.9% as well. The spine's width is set by wires,
-not cells (see `Spine`_).
+Both sides of the outline must be multiples of 2.16 um (rows and M4) and of
+1.728 um (sites, M3, M5 and M7), which meet every 8.64 um in width: 51.84 um
+gave 64.7%, 60.48 um gives 52.9% with 3,075 um2 of routed cells (run 017),
+within the 2 points that ``scripts/check_utilization.tcl`` allows. The
+spine's width is set by wires, not cells (see `Spine`_).
 
 Pins and tracks
 ---------------
@@ -317,9 +318,9 @@ second track, which gives 10.4 + 7.8 = 18.2 pins a micron, or 110.5 um for
 5.4 um) take about 15% of the M6 tracks, so the edge needs about 118 um, and
 a little more keeps the pins away from the corners. The partition is
 therefore 120.96 um tall (448 rows, and a multiple of 2.16 um, where the row
-height and the M4 pitch meet). Its cell area sets the width at 51.84 um (a
-multiple of 1.728 um, where the site width and the M3, M5 and M7 pitches
-meet), as derived in `Cells and area`_. The partition's pin script finds
+height and the M4 pitch meet). Its routed cell area sets the width at
+60.48 um (a multiple of 1.728 um, where the site width and the M3, M5 and M7
+pitches meet), as derived in `Cells and area`_. The partition's pin script finds
 2,040 slots between 0.5 and 120.46 um, clear of the straps (see the flow
 guide, Pins).
 
@@ -376,17 +377,19 @@ east channel end    112     6.2         8.64 um, 140 slots
 Outlines
 ~~~~~~~~
 
-The outline was derived again by the floorplan script from the placed
-partition's abstract and the top's netlist (run 006, 4c04b50).
+The outline is derived by the floorplan script from the routed
+partition's abstract and the top's netlist (run 018).
 
 ==================  ==========================  ===================================
 item                size (um)                   from
 ==================  ==========================  ===================================
-partition           51.84 x 120.96              pins and cell area
+partition           60.48 x 120.96              pins and routed cell area
 spine               98.496 wide, full height    3,154 crossing nets
 centre channel      8.64 high                   whole rows, M4 and M6 pitches
-die                 202.176 x 250.56            2 x 51.84 + 98.496,
-                                                2 x 120.96 + 8.64
+north strip         2.16 high, over the north   the H-tree's way from the
+                    copies                      north bar onto its M7 legs
+die                 219.456 x 252.72            2 x 60.48 + 98.496,
+                                                2 x 120.96 + 8.64 + 2.16
 ==================  ==========================  ===================================
 
 The centre channel must be a whole number of rows (0.27 um), so that the
@@ -397,7 +400,10 @@ every 8.64 um, and 8.64 um is the only such height within the 12 um that
 the requirement allows a channel. The planned 11.904 um made the die
 253.824 um high, which is no whole number of rows, and the north copies
 could not be placed (run 006). The die has no channel other than the centre
-one, and it holds 928 rows.
+one and the north strip of eight rows above the north copies, which keeps
+cells out by a soft blockage and gives the H-tree's north bar a way on M6
+out over the copies, where it climbs to the M7 legs; the partition's
+abstract blocks M6 over its whole outline. one, and it holds 928 rows.
 
 The partitions form two mirrored pairs across the spine: ``u_part0``
 north-west (R0), ``u_part1`` north-east (MY), ``u_part2`` south-east (R180)

@@ -78,9 +78,14 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$row getSiteCount] * [um [$site getWidth]] * [um [$site getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-set ceiling [expr {$target_utilization + 12}]
-result utilization [expr {$target_utilization == 54 && $utilization >= $target_utilization - 2 && $utilization <= $ceiling}] \
-  [format "%.1f%% of %.0f um2 of rows (planned %d%%, at most %d%% once placed)" $utilization $row_area $target_utilization $ceiling]
+# The 54% holds for the routed partition (scripts/check_utilization.tcl).
+# Repair, the clock tree and hold buffers add 3.6 points from placement to
+# routing at this outline (run 017) and added 10 at the first one (run 010),
+# so a placed layout must lie between 10 points under the target and 2 over.
+set floor [expr {$target_utilization - 10}]
+set ceiling [expr {$target_utilization + 2}]
+result utilization [expr {$target_utilization == 54 && $utilization >= $floor && $utilization <= $ceiling}] \
+  [format "%.1f%% of %.0f um2 of rows (planned %d%% once routed, %d%% to %d%% once placed)" $utilization $row_area $target_utilization $floor $ceiling]
 
 # banks: four, fixed, upright, along the west and north edges, pins to the logic
 set bank_boxes {}

@@ -33,6 +33,24 @@ output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Scan data ports, idle in func: the top's 650 ps for its own scan ports,
+# its wire and the clock skew between levels leave the partition 250 ps
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # Spine-side ports: the spine's register and up to 250 um of wire take 500 ps
 [[timing.port]]
 name = "*"

@@ -1,11 +1,12 @@
 # Partition tmu_part: layout settings
 
 # outline
-# The height is set by the 2,015 spine-edge pins, the width by the cell area
-# after the scan swap at 54% utilization, beside the banks and their keep-outs
-# (derived in the flow document). Both are multiples of 2.16 um (rows and M4)
-# and 1.728 um (sites, M3, M5 and M7).
-set die_width 51.84
+# The height is set by the 2,015 spine-edge pins, the width by the routed
+# cell area at 54% utilization, beside the banks and their keep-outs (derived
+# in the flow document): run 010 filled 64.7% of the rows of a 51.84 um wide
+# outline once routed and asked for about 59.8 um. Both are multiples of
+# 2.16 um (rows and M4) and 1.728 um (sites, M3, M5 and M7).
+set die_width 60.48
 set die_height 120.96
 set die_margin 0.54
 set site_width 0.054

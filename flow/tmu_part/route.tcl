@@ -43,6 +43,11 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+# A hold buffer can be left driving a long wire: at 60.48 um one reached
+# 422 ps of slew on the extracted wires (run 017). Slew is repaired once
+# more behind hold, and hold again behind that.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement
