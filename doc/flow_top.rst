@@ -120,16 +120,21 @@ of each channel end (see `Pins`_) with room to spare.
 =================  ==========================  =============================
 item               size (um)                   from
 =================  ==========================  =============================
-partition          51.84 x 120.96              its abstract
+partition          60.48 x 120.96              its abstract
 spine              98.496                      3,154 crossing wires
 centre channel     8.64                        rows, M4 and M6 pitches
-die                202.176 x 250.56            2 x 51.84 + 98.496,
-                                               2 x 120.96 + 8.64
+north strip        2.16                        eight rows for the H-tree's
+                                               north bar over the copies
+die                219.456 x 252.72            2 x 60.48 + 98.496,
+                                               2 x 120.96 + 8.64 + 2.16
 =================  ==========================  =============================
 
 The specification's first estimate was 222.912 x 253.824 um, for a 60.48 um
 partition, an estimated 3,250 crossing wires and an 11.904 um channel. The
-die is the core, with no margin, and holds 928 rows.
+die is the core, with no margin, and holds 936 rows (run 018). The north
+strip of eight rows above the north copies holds a soft placement blockage
+and lets the H-tree's north bar run on M6 out over the copies to the M7
+legs (see `Clock tree`_).
 
 Partitions
 ~~~~~~~~~~

@@ -26,6 +26,13 @@ set tracks_per_wire 2
 set spine_step_layers {M3 M5 M7}
 set channel_limit 12.0
 set channel_step_layers {M4 M6}
+# A strip of eight rows above the north copies lets the north bar run on M6
+# out over the copies' spine-side strips, where it climbs to the M7 legs. The
+# partition's abstract blocks M6 over its whole outline, and M7 runs only
+# upright, so without the strip an M6 bar in the spine has no way onto an M7
+# track over a copy (run 014 and 016: the router took the legs down the spine
+# on M5 and M3).
+set north_strip 2.16
 set site asap7sc7p5t
 
 # north and south registers
@@ -115,7 +122,7 @@ set htree_spine_cell BUFx16f_ASAP7_75t_SL
 set htree_leg_layer M7
 set htree_leg_inset 2.0
 set htree_leg_clearance 1.0
-set htree_north_bar_depth 1.5
+set htree_north_bar_depth 1.08
 set htree_rule_width {M6:M7 *2}
 set htree_rule_spacing {M6:M7 *2}
 
@@ -137,9 +144,12 @@ set clock_max_skew 30
 set clock_max_slew 80
 
 # timing repair behind the tree: margins in ps, slew and load margins and
-# the hold buffers' share of the top's cell area in percent
+# the hold buffers' share of the top's cell area in percent. Flat timing
+# counts the port budgets from the mean arrival over both levels' registers,
+# a few ps from the top's own, and missed hold at FF by 5.0 ps with a 5 ps
+# margin here (run 016), so hold is repaired to 10 ps.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 set slew_margin 30
 set cap_margin 20
 set enable_span_limit 30

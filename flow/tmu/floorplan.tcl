@@ -116,7 +116,7 @@ puts [format "centre crossing: %d wires, %.1f vertical tracks a micron, %.2f um 
 set channel_step [expr {double([common_step [concat $row_height [layer_pitches $channel_step_layers]]]) / $micron}]
 set channel_height [expr {floor($channel_limit / $channel_step + 1e-6) * $channel_step}]
 set die_width [expr {2 * $part_width + $spine_width}]
-set die_height [expr {2 * $part_height + $channel_height}]
+set die_height [expr {2 * $part_height + $channel_height + $north_strip}]
 puts [format "channel %.3f um in steps of %.3f um" $channel_height $channel_step]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -244,6 +244,18 @@ foreach {inst_name place} $part_places {
   set box [$inst getBBox]
   puts [format "%s %s at %.3f %.3f: pins %s" $inst_name $orientation \
     [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] [join $report {; }]]
+}
+
+# Keep cells out of the strip above the north copies, which holds the
+# H-tree's way from the north bar onto its M7 legs. The blockage is soft,
+# since the strip's rows run on into the spine and the taps and end caps in
+# them stand fixed (DPL-0033 under a hard one).
+foreach {inst_name place} $part_places {
+  lassign $place side_x side_y
+  if {$side_y ne "north"} continue
+  set box [[$block findInst $inst_name] getBBox]
+  create_blockage -soft -region [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMax]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] $die_height]
 }
 
 # Return the named bits of a bus, from a low bit on, checking that each exists.
