@@ -30,7 +30,11 @@ set core_strap_pitch 5.4
 set m5_strap_pitch 5.4
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_offset 0.3
+# The M5 pairs stand 2.7 um in from each side of the 59.4 um core, which is
+# eleven pitches wide. From 0.3 um the last pair stood 5.1 um from the
+# spine edge, and the rails out to the port buffers there dropped 0.638%
+# against 0.6% (run 017).
+set m5_strap_offset 2.7
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_offset 0.513
