@@ -69,7 +69,12 @@ set rail_width 0.018
 set m7_strap_width 0.288
 set m7_strap_spacing 0.192
 set m7_strap_pitch 5.4
-set m7_strap_offset 2.7
+# The M7 pairs stand as they did beside the spine in run 016 (whose route
+# closed): the west pair just over the west copies, the east pair 1.4 um
+# inside the spine. With 2.7 um at the 60.48 um partition, the west pair
+# stood 1.6 um inside the spine, and the route left 680 of its 825
+# violations in the 10 um of spine beside the west copies (run 018).
+set m7_strap_offset 0.54
 set m7_strap_clearance 0.1
 set upper_strap_width 0.96
 set upper_strap_spacing 0.54
@@ -146,10 +151,13 @@ set clock_max_slew 80
 # timing repair behind the tree: margins in ps, slew and load margins and
 # the hold buffers' share of the top's cell area in percent. Flat timing
 # counts the port budgets from the mean arrival over both levels' registers,
-# a few ps from the top's own, and missed hold at FF by 5.0 ps with a 5 ps
-# margin here (run 016), so hold is repaired to 10 ps.
+# a few ps from the top's own, and missed hold at FF by 5.0 ps on core
+# inputs into the north port registers with a 5 ps margin (run 016). The
+# core inputs are therefore repaired to a margin of their own; 10 ps for
+# every path (run 018) added 2,798 hold buffers on the global routes.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
+set core_input_hold_margin 10
 set slew_margin 30
 set cap_margin 20
 set enable_span_limit 30

@@ -46,11 +46,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired with scan_en free, so that the shift paths are repaired
 # with the functional ones. Hold buffers come from the kit's delay cells,
 # which the flow's list of barred cells would otherwise keep out.
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 detailed_placement
 check_placement -verbose
 

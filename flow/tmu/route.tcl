@@ -27,13 +27,23 @@ report_clocked 9_route_global
 # long and added 17,951 buffers, which the router could not fit.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 detailed_placement
 global_route -end_incremental
+
+# The incremental route once took up none of the nets of 2,982 new hold
+# buffers ("Incremental routing of 0 nets", run 018), which then reached
+# the detailed router without guides. The whole design is routed globally
+# once more, which takes under a minute.
+global_route -verbose -allow_congestion -congestion_iterations $route_congestion_rounds \
+  -congestion_report_file $reports/9_route_congestion_repaired.rpt
+set congestion [open $reports/9_route_congestion_repaired.rpt]
+set overflow [regexp -all {violation type} [read $congestion]]
+close $congestion
+puts "global route overflow after repair: $overflow gcell edges"
+if {$overflow > $route_overflow_limit} {
+  error "global route overflow on $overflow gcell edges after repair"
+}
 estimate_parasitics -global_routing
 report_clocked 9_route_repaired
 
