@@ -331,7 +331,13 @@ count from the registers' mean clock arrival. The repair stage
 (``flow/tmu/repair.tcl``) repairs slew, load and fanout with ``scan_en``
 free and margins of 30% and 20%, then setup in the ``func`` mode, then hold
 with ``scan_en`` free, so that the shift paths are repaired with the
-functional ones, and legalizes. Before setup it sizes up to BUFx6f each
+functional ones, and legalizes. Hold is repaired to 5 ps, and to 10 ps on
+the core inputs: flat timing counts the port budgets from the mean arrival
+over both levels' registers, a few ps from the top's own, and missed hold
+at FF by 5.0 ps on core inputs into the north registers (run 016). The
+stage moves the core inputs' minimum budget 5 ps earlier for the repair and
+sets it back after it; 10 ps on every path took 2,798 more hold buffers on
+the global routes (run 018). Before setup it sizes up to BUFx6f each
 ``scan_en`` buffer whose net spans over 40 um: one such branch met the slew
 limit on placed wires and reached 0.55 ns once routed round the north band,
 which sign-off counts in both modes. Repairing slew again on the global
@@ -358,13 +364,18 @@ called up to twice, since a call that sees no way to close ends early and
 the next goes on from its wires. Filler cells of all three flavours fill
 the rows.
 
-Note that the detailed router does not keep to these guides. It lays the
-bars on M6 but takes the trunk down the spine on M5 and M3 (run 014). The
-legs cannot be reached in any case while the partition's abstract blocks M6
-over its whole outline, since M7 runs only upright and an M6 bar in the
-spine has no way onto an M7 track over a copy. The legs need an M6 pocket
-at the partition's corner by the spine's north end, free in the partition
-and in its abstract, and a router that keeps a guided or drawn H-tree.
+In runs 014 and 016 the router laid the bars on M6 but took the trunk down
+the spine on M5 and M3: the partition's abstract blocks M6 over its whole
+outline, and M7 runs only upright, so an M6 bar in the spine had no way
+onto an M7 track over a copy. The north bar now lies in the strip of eight
+rows above the north copies (see `Outline`_), whence an M6 jog reaches out
+over each copy's spine-side strip and climbs to the leg; with that, the
+router kept the guides and laid each leg on M7 (run 018).
+
+After the repair on the global routes the whole design is routed globally
+once more: in run 018 the incremental route took up none of the nets of
+2,982 new hold buffers, which reached the detailed router without global
+routes.
 
 The final stage (``flow/tmu/final.tcl``) writes ``final.def`` and
 ``final.v``, extracts the wires with the kit's rules into ``final.spef`` and

@@ -9,15 +9,25 @@ set block [ord::get_db_block]
 # route_overflow_limit edges are let through to the detailed router: the
 # global router once kept one edge over a partition pin's gcell, which lies
 # within the partition and has no capacity of its own.
-global_route -verbose -allow_congestion -congestion_iterations $route_congestion_rounds \
-  -congestion_report_file $reports/9_route_congestion.rpt
-set congestion [open $reports/9_route_congestion.rpt]
-set overflow [regexp -all {violation type} [read $congestion]]
-close $congestion
-puts "global route overflow: $overflow gcell edges, in $reports/9_route_congestion.rpt"
-if {$overflow > $route_overflow_limit} {
-  error "global route overflow on $overflow gcell edges"
+# The global router writes its congestion report only where some edge is
+# short of tracks, so a report left from an earlier run is removed first,
+# and no report after the route means no overflow.
+proc route_globally {report} {
+  file delete -force $report
+  global_route -verbose -allow_congestion -congestion_iterations $::route_congestion_rounds \
+    -congestion_report_file $report
+  set overflow 0
+  if {[file exists $report]} {
+    set congestion [open $report]
+    set overflow [regexp -all {violation type} [read $congestion]]
+    close $congestion
+  }
+  puts "global route overflow: $overflow gcell edges ($report)"
+  if {$overflow > $::route_overflow_limit} {
+    error "global route overflow on $overflow gcell edges"
+  }
 }
+route_globally $reports/9_route_congestion.rpt
 estimate_parasitics -global_routing
 report_clocked 9_route_global
 
@@ -35,15 +45,7 @@ global_route -end_incremental
 # buffers ("Incremental routing of 0 nets", run 018), which then reached
 # the detailed router without guides. The whole design is routed globally
 # once more, which takes under a minute.
-global_route -verbose -allow_congestion -congestion_iterations $route_congestion_rounds \
-  -congestion_report_file $reports/9_route_congestion_repaired.rpt
-set congestion [open $reports/9_route_congestion_repaired.rpt]
-set overflow [regexp -all {violation type} [read $congestion]]
-close $congestion
-puts "global route overflow after repair: $overflow gcell edges"
-if {$overflow > $route_overflow_limit} {
-  error "global route overflow on $overflow gcell edges after repair"
-}
+route_globally $reports/9_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_clocked 9_route_repaired
 
