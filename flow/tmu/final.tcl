@@ -14,3 +14,10 @@ foreach corner {SS FF} {
   read_spef -corner $corner $results/final.spef
 }
 report_clocked final
+
+# slew and load on the extracted wires, at both corners
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+set out [open $reports/final_electrical.txt w]
+puts $out $electrical
+close $out
+puts "electrical: [regexp -all {VIOLATED} $electrical] slew and load violations on the extracted wires"
