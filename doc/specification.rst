@@ -393,7 +393,7 @@ die                 219.456 x 252.72            2 x 60.48 + 98.496,
 ==================  ==========================  ===================================
 
 The centre channel must be a whole number of rows (0.27 um), so that the
-partitions, flush with the die's edges, lie inside the rows' core. It must
+partitions, flush with the die's west, east and south edges, lie inside the rows' core. It must
 also be a multiple of the M4 and M6 pitches (48 and 64 nm), so that the
 north copies keep their horizontal pins on the top's tracks. These meet
 every 8.64 um, and 8.64 um is the only such height within the 12 um that
@@ -403,7 +403,7 @@ could not be placed (run 006). The die has no channel other than the centre
 one and the north strip of eight rows above the north copies, which keeps
 cells out by a soft blockage and gives the H-tree's north bar a way on M6
 out over the copies, where it climbs to the M7 legs; the partition's
-abstract blocks M6 over its whole outline. one, and it holds 928 rows.
+abstract blocks M6 over its whole outline. The die holds 936 rows.
 
 The partitions form two mirrored pairs across the spine: ``u_part0``
 north-west (R0), ``u_part1`` north-east (MY), ``u_part2`` south-east (R180)
@@ -440,8 +440,18 @@ core interface (``core_*``)    650       650       320 to or from a register
 accumulate port (``acc_*``)    450       450       520
 partition, spine side          500       500       470
 partition, ring                550       550       420
+partition, scan data, func     750       750       220
 scan ports, shift mode         4,000     4,000     5,970
 =============================  ========  ========  =========================
+
+In the ``func`` mode the top's scan ports are idle but timed as the core
+interface (650 ps). A partition's scan data ports pass through the top's
+port buffer and a few um of wire to the top's scan ports, and the H-tree
+delivers the partition's clock pin up to 60 ps before the top's mean
+arrival, so a 500 ps partition budget let the two levels' shares add up
+to more than the cycle (run 015: -51.8 ps out, -38.3 ps in). The
+partition's scan data ports therefore take 750 ps, and ``scan_en``, held
+at 0 in this mode, keeps the spine-side 500 ps.
 
 Because the core interface leaves 320 ps between a pin and its register, the
 north port registers have nothing but a port buffer between them and their
