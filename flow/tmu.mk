@@ -103,10 +103,16 @@ $(TOP)/key/9_route: $(TOP)/key/8_repair FORCE
 $(TOP)/9_route.odb: $(TOP)/key/9_route | $(TOP)/8_repair.odb
 	$(call pnr_step,$(TOP)/logs/9_route.log,flow/tmu/route.tcl,$(top_env))
 
-$(TOP)/key/final: $(TOP)/key/9_route FORCE
+$(TOP)/key/10_eco: $(TOP)/key/9_route FORCE
+	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/eco.tcl,$(KIT_WORDS))
+
+$(TOP)/10_eco.odb: $(TOP)/key/10_eco | $(TOP)/9_route.odb
+	$(call pnr_step,$(TOP)/logs/10_eco.log,flow/tmu/eco.tcl,$(top_env))
+
+$(TOP)/key/final: $(TOP)/key/10_eco FORCE
 	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/final.tcl,$(KIT_WORDS))
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/key/final | $(TOP)/9_route.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/key/final | $(TOP)/10_eco.odb
 	$(call pnr_step,$(TOP)/logs/final.log,flow/tmu/final.tcl,$(top_env))
 
 # top: GDS, the partition's own layout merged in where its flow has made it
@@ -151,7 +157,7 @@ $(TOP)/reports/6_place_%_timing.txt: $(TOP)/6_place.odb flow/tmu/mode_timing.tcl
 
 # top: timing of the routed design in each mode, on its extracted wires
 $(TOP)/reports/9_route_%_timing.txt: $(TOP)/final.spef flow/tmu/mode_timing.tcl
-	$(call pnr_step,$(TOP)/logs/route_timing_$*.log,flow/tmu/mode_timing.tcl,$(top_env) SIGNOFF_MODE=$* STAGE=9_route)
+	$(call pnr_step,$(TOP)/logs/route_timing_$*.log,flow/tmu/mode_timing.tcl,$(top_env) SIGNOFF_MODE=$* STAGE=10_eco)
 
 # top: picture of the placed design
 runs/tmu-placed.png: $(TOP)/6_place.odb flow/tmu/picture.tcl
@@ -162,7 +168,7 @@ $(TOP)/early.pass: $(TOP)/6_place.odb
 	$(call timed_step,$(TOP)/logs/early.log,signoff run signoff/tmu.toml --early $(TOP)/6_place.def)
 	@touch $@
 
-.PHONY: tmu-views tmu-floorplan tmu-pdn tmu-scan tmu-gpl tmu-place tmu-cts tmu-repair tmu-route tmu-final tmu-gds tmu-clock-report tmu-checks tmu-flat tmu-modes tmu-route-modes tmu-picture tmu-early
+.PHONY: tmu-views tmu-floorplan tmu-pdn tmu-scan tmu-gpl tmu-place tmu-cts tmu-repair tmu-route tmu-eco tmu-final tmu-gds tmu-clock-report tmu-checks tmu-flat tmu-modes tmu-route-modes tmu-picture tmu-early
 tmu-views: $(PART_VIEW_FILES)
 tmu-floorplan: $(TOP)/2_floorplan.odb
 tmu-pdn: $(TOP)/3_pdn.odb
@@ -172,6 +178,7 @@ tmu-place: $(TOP)/6_place.odb
 tmu-cts: $(TOP)/7_cts.odb
 tmu-repair: $(TOP)/8_repair.odb
 tmu-route: $(TOP)/9_route.odb
+tmu-eco: $(TOP)/10_eco.odb
 tmu-final: $(TOP)/final.spef
 tmu-gds: $(TOP)/final.gds
 tmu-clock-report: $(TOP)/reports/clock_report.txt

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/tmu/clocked.tcl
-open_clocked 9_route
+open_clocked 10_eco
 
 write_def $results/final.def
 write_verilog $results/final.v
