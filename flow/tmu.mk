@@ -104,13 +104,13 @@ $(TOP)/9_route.odb: $(TOP)/key/9_route | $(TOP)/8_repair.odb
 	$(call pnr_step,$(TOP)/logs/9_route.log,flow/tmu/route.tcl,$(top_env))
 
 $(TOP)/key/10_eco: $(TOP)/key/9_route FORCE
-	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/eco.tcl,$(KIT_WORDS))
+	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/extract.tcl flow/tmu/eco.tcl,$(KIT_WORDS))
 
 $(TOP)/10_eco.odb: $(TOP)/key/10_eco | $(TOP)/9_route.odb
 	$(call pnr_step,$(TOP)/logs/10_eco.log,flow/tmu/eco.tcl,$(top_env))
 
 $(TOP)/key/final: $(TOP)/key/10_eco FORCE
-	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/final.tcl,$(KIT_WORDS))
+	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/extract.tcl flow/tmu/final.tcl,$(KIT_WORDS))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/key/final | $(TOP)/10_eco.odb
 	$(call pnr_step,$(TOP)/logs/final.log,flow/tmu/final.tcl,$(top_env))

@@ -8,11 +8,53 @@
 
 source flow/common.tcl
 source flow/tmu/clocked.tcl
+source flow/tmu/extract.tcl
 open_clocked 9_route
 set block [ord::get_db_block]
 
+# Detailed routing passes of each of the stage's routes: the passes of the
+# route stage ended near 30 violations that came and went (run 019).
+set eco_route_iterations 16
+
+# Violations that the router left: the wires of their nets are taken out,
+# and the router routes them again on their global routes. Run 019 left 34
+# at the corners of the south band beside the copies.
+proc drc_nets {report} {
+  set names [dict create]
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+      if {![string match *srcs:* $line]} continue
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+    close $in
+  }
+  dict keys $names
+}
+set left_nets [drc_nets $reports/9_route_drc.rpt]
+if {[llength $left_nets]} {
+  puts "ECO: [llength $left_nets] nets with routing violations are routed again: [lrange $left_nets 0 19]"
+  foreach name $left_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name of the routing report"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $reports/10_eco_reroute_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "routing violations after routing them again: $violations"
+}
+
 # the routed wires, extracted with the kit's rules as in the final stage
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_wires
 write_spef $results/9_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $results/9_route.spef
@@ -108,7 +150,7 @@ foreach {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "routing violations after the ECO: $violations"
 

@@ -2,13 +2,14 @@
 
 source flow/common.tcl
 source flow/tmu/clocked.tcl
+source flow/tmu/extract.tcl
 open_clocked 10_eco
 
 write_def $results/final.def
 write_verilog $results/final.v
 
 # Both corners read the one set of wires that the kit's rules give.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_wires
 write_spef $results/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $results/final.spef
