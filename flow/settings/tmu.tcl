@@ -24,6 +24,10 @@ set part_places {
 set crossing_layers {M3 M5 M7}
 set tracks_per_wire 2
 set spine_step_layers {M3 M5 M7}
+# Two steps more than the crossing wires need: at exactly two tracks a
+# wire, the detailed route left 825 violations (run 018) and ended near 30
+# (run 019), most within 10 um of the spine's edges.
+set spine_extra_steps 2
 set channel_limit 12.0
 set channel_step_layers {M4 M6}
 # A strip of eight rows above the north copies lets the north bar run on M6

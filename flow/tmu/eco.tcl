@@ -85,6 +85,18 @@ if {$setup >= 0 && $hold_ss >= 0 && $hold_ff >= 0 && !$electrical} {
   return
 }
 
+# Timing repair is off. On run 021 it touched 6,716 nets, whose wires were
+# taken out; the incremental global route gave them no new global routes,
+# and the detailed router began at 80,000 violations and was stopped at
+# 55,000 after 10 minutes. Until the stage routes them globally again, the
+# routed layout is saved as it is and what it misses is reported.
+set eco_repair 0
+if {!$eco_repair} {
+  puts "ECO: timing repair is off; the routed layout is saved as it is"
+  save_stage 10_eco def verilog
+  return
+}
+
 # Every instance's master and place before the changes.
 set before [dict create]
 foreach inst [$block getInsts] {

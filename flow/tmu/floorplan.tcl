@@ -108,7 +108,7 @@ set site_width [$site_object getWidth]
 set row_height [$site_object getHeight]
 set spine_step [expr {double([common_step [concat $site_width [layer_pitches $spine_step_layers]]]) / $micron}]
 set spine_needed [expr {$crossing * $tracks_per_wire / $tracks_per_micron}]
-set spine_width [expr {ceil($spine_needed / $spine_step - 1e-6) * $spine_step}]
+set spine_width [expr {(ceil($spine_needed / $spine_step - 1e-6) + $spine_extra_steps) * $spine_step}]
 puts [format "centre crossing: %d wires, %.1f vertical tracks a micron, %.2f um needed, spine %.3f um in steps of %.3f um" \
   $crossing $tracks_per_micron $spine_needed $spine_width $spine_step]
 

@@ -31,13 +31,15 @@ route_globally $reports/9_route_congestion.rpt
 estimate_parasitics -global_routing
 report_clocked 9_route_global
 
-# Repair setup and hold again on the global routes, hold with scan_en free
-# as in the repair stage, and route the changed nets anew. Slew is left to
-# the repair stage: on the global routes repair_design took 9,680 wires for
-# long and added 17,951 buffers, which the router could not fit.
+# Repair setup again on the global routes, and route the changed nets
+# anew. Slew is left to the repair stage: on the global routes repair_design
+# took 9,680 wires for long and added 17,951 buffers, which the router could
+# not fit. Hold is left to the ECO stage, on the extracted wires: on the
+# global routes hold repair added 2,798 to 4,106 buffers (runs 018 to 020),
+# some of them 82 to 87 ps delay cells on spine scan paths that then missed
+# setup, and in run 020 the global route overflowed on 9 edges behind them.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
 detailed_placement
 global_route -end_incremental
 
