@@ -82,7 +82,7 @@ puts "ECO before: setup SS $setup ps, hold SS $hold_ss ps, hold FF $hold_ff ps, 
 if {$setup >= 0 && $hold_ss >= 0 && $hold_ff >= 0 && !$electrical} {
   puts "ECO: nothing to mend"
   save_stage 10_eco def verilog
-  return
+  exit 0
 }
 
 # Timing repair is off. On run 021 it touched 6,716 nets, whose wires were
@@ -94,7 +94,7 @@ set eco_repair 0
 if {!$eco_repair} {
   puts "ECO: timing repair is off; the routed layout is saved as it is"
   save_stage 10_eco def verilog
-  return
+  exit 0
 }
 
 # Every instance's master and place before the changes.
