@@ -91,3 +91,51 @@ electrical                             13 of 13     pass
 =====================================  ===========  ==========
 
 The worst drop now lies at the banks (2.89 mV at bank 2), as in run 010.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/tmu_part.toml -j 3 --record --out
+build/signoff/tmu_part`` at 91254cd, on the layout above (the partition's
+flow files unchanged since d13e942)::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 36 s
+  PASS  grid         7 of 7 items passed, 42 s
+  PASS  size         2 of 2 items passed, 44 s
+  PASS  structure    6 of 6 items passed, 47 s
+  PASS  design       14 of 14 items passed, 55 s
+  PASS  lvs          7 of 7 items passed, 194 s
+  PASS  crossings    2 of 2 items passed, 230 s
+  PASS  equiv        6 of 6 items passed, 289 s
+  PASS  rtl          6 of 6 items passed, 527 s
+  PASS  routing      6 of 6 items passed, 1035 s
+  PASS  macros       7 of 7 items passed, 1041 s
+  PASS  bench        13 of 13 items passed, 1138 s
+  PASS  parasitics   3 of 3 items passed, 1190 s
+  PASS  electrical   13 of 13 items passed, 1191 s
+  PASS  corners      11 of 11 items passed, 1191 s
+  PASS  slack        36 of 36 items passed, 1191 s
+  PASS  power        3 of 3 items passed, 1216 s
+  PASS  coverage     3 of 3 items passed, 1622 s
+  PASS  ir           2 of 2 items passed, 1767 s
+  PASS  exceptions   3 of 3 items passed, 2578 s
+  PASS  clocks       10 of 10 items passed, 2579 s
+  PASS  constrained  19 of 19 items passed, 2579 s
+  PASS  sdc          20 of 20 items passed, 2586 s
+  PASS  gatesim      20 of 20 items passed, 2723 s
+  PASS  drc          3 of 3 items passed, 2788 s
+  PASS  mutants      2 of 2 items passed, 2810 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tmu_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures of that run: setup +33.8 ps at SS, hold +3.3 ps at FF, static drop
+0.413%, 0 routing and DRC violations, 22,484 placed cells (16,557 logic
+cells at synthesis), 58.9 mW, mutants 93.3% (control 95.0%), lines and
+branches 100%. ``--record`` wrote the figures to ``runs/signoff.csv``.

@@ -3,15 +3,15 @@ tmu_part,bench_cycles,2744
 tmu_part,bench_move_rate_idle,1
 tmu_part,bench_move_rate_shared,0.5
 tmu_part,bench_vertical_rate,16
-tmu_part,cell_area_um2,3093.54
-tmu_part,core_area_um2,6085.11
-tmu_part,die_area_um2,6270.57
+tmu_part,cell_area_um2,3086.25
+tmu_part,core_area_um2,7120.87
+tmu_part,die_area_um2,7315.66
 tmu_part,excepted_endpoints,0
 tmu_part,exceptions,2
-tmu_part,hold_slack_ns,0.00649
+tmu_part,hold_slack_ns,0.003306
 tmu_part,period_ns,1
-tmu_part,power_mw,59.1226
-tmu_part,setup_slack_ns,0.048473
+tmu_part,power_mw,58.8976
+tmu_part,setup_slack_ns,0.033833
 tmu_part,synth_cells,16770
 tmu_part,timed_endpoints,16762
-tmu_part,wire_length_um,256436
+tmu_part,wire_length_um,244957
