@@ -134,6 +134,10 @@ $(TOP)/reports/clock_report.txt: $(TOP)/final.def $(TOP)/final.spef scripts/cloc
 	$(call timed_step,$(TOP)/logs/clock_report.log,env $(check_env) DEF=$(TOP)/final.def SPEF=$(TOP)/final.spef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl)
 	@grep -E "^(tap|insertion|setup skew|hold skew|flat skew|H-tree|trees below|PASS|FAIL)" $(TOP)/logs/clock_report.log | tee $@
 
+$(TOP)/reports/slvt.txt: $(TOP)/final.def scripts/check_slvt.tcl
+	$(call timed_step,$(TOP)/logs/slvt.log,env $(check_env) DEF=$(TOP)/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl)
+	@grep -E "^slvt" $(TOP)/logs/slvt.log | tee $@
+
 $(TOP)/reports/top_checks.txt: $(TOP)/final.def scripts/top_checks.tcl flow/settings/tmu.tcl
 	$(call timed_step,$(TOP)/logs/top_checks.log,env $(check_env) DEF=$(TOP)/final.def $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/top_checks.tcl)
 	@grep -E "^(u_part|widest|hold|PASS|FAIL)" $(TOP)/logs/top_checks.log | tee $@
@@ -182,7 +186,7 @@ tmu-eco: $(TOP)/10_eco.odb
 tmu-final: $(TOP)/final.spef
 tmu-gds: $(TOP)/final.gds
 tmu-clock-report: $(TOP)/reports/clock_report.txt
-tmu-checks: $(TOP)/reports/top_checks.txt
+tmu-checks: $(TOP)/reports/top_checks.txt $(TOP)/reports/slvt.txt
 tmu-flat: $(TOP)/flat_func.pass $(TOP)/flat_shift.pass
 tmu-modes: $(TOP)/reports/6_place_func_timing.txt $(TOP)/reports/6_place_shift_timing.txt
 tmu-route-modes: $(TOP)/reports/9_route_func_timing.txt $(TOP)/reports/9_route_shift_timing.txt
