@@ -70,7 +70,8 @@ planned does not exist yet.
      - serious
      - The coarse rotator moves beside the north registers, so the core data
        never runs down the spine. The spine is sized from the nets across
-       its middle, which the floorplan script counts (3,154), at 98.496 um.
+       its middle, which the floorplan script counts (3,154), at 98.496 um,
+       and two steps more (101.952 um) since run 021.
      - Run 006 (4c04b50), the count and the width; run 008 (663f44f), a
        global route of the placed top that uses 55% of the vertical tracks
        through the spine's middle and leaves 2 M4 edges of overflow in the

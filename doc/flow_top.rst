@@ -37,9 +37,10 @@ target                result                                                    
 ``tmu-place``         ``6_place.odb``, ``.def``, ``.v``: chains, repair, placement        26
 ``tmu-cts``           ``7_cts.odb``: H-tree and the spine's tree                          14
 ``tmu-repair``        ``8_repair.odb``: setup and hold repair behind the tree             16
-``tmu-route``         ``9_route.odb``: global and detailed route, fill                    1,969
-``tmu-final``         ``final.def``, ``final.v``, ``final.spef``                          17
-``tmu-gds``           ``final.gds``, with the partition's layout                          172
+``tmu-route``         ``9_route.odb``: global and detailed route, fill                    1,039
+``tmu-eco``           ``10_eco.odb``: the routed layout's ECO stage                       19
+``tmu-final``         ``final.def``, ``final.v``, ``final.spef``                          15
+``tmu-gds``           ``final.gds``, with the partition's layout                          196
 ``tmu-clock-report``  tap spread, insertion, skew and layers of the routed top            90
 ``tmu-checks``        channel width and hold buffers of the routed top                    80
 ``tmu-flat``          flat timing of both levels in both modes                            540
@@ -109,9 +110,12 @@ total                                                            3,154
 M3, M5 and M7 give 64.2 vertical tracks a micron. At two tracks a wire the
 spine needs 98.20 um, which rounds up to 98.496 um, a whole number of
 1.728 um steps (where the site width and the three vertical pitches meet).
+``spine_extra_steps`` adds two steps, to 101.952 um: at 98.496 um the
+detailed route left 825 and then 34 violations within 10 um of the copies
+(runs 018 and 019), and with the two steps it closed (run 021).
 
 The centre channel must be a whole number of rows (0.27 um), so that the
-partitions, flush with the die's edges, lie within the rows' core, and a
+partitions, flush with the die's west, east and south edges, lie within the rows' core, and a
 multiple of both the M4 and M6 pitches, so that the north copies keep their
 horizontal pins on the tracks. These meet every 8.64 um, and 8.64 um is the
 only such height within the 12 um channel limit. It holds the 113 scan pins
@@ -121,11 +125,12 @@ of each channel end (see `Pins`_) with room to spare.
 item               size (um)                   from
 =================  ==========================  =============================
 partition          60.48 x 120.96              its abstract
-spine              98.496                      3,154 crossing wires
+spine              101.952                     3,154 crossing wires,
+                                               two steps more
 centre channel     8.64                        rows, M4 and M6 pitches
 north strip        2.16                        eight rows for the H-tree's
                                                north bar over the copies
-die                219.456 x 252.72            2 x 60.48 + 98.496,
+die                222.912 x 252.72            2 x 60.48 + 101.952,
                                                2 x 120.96 + 8.64 + 2.16
 =================  ==========================  =============================
 
@@ -375,11 +380,39 @@ router kept the guides and laid each leg on M7 (run 018).
 After the repair on the global routes the whole design is routed globally
 once more: in run 018 the incremental route took up none of the nets of
 2,982 new hold buffers, which reached the detailed router without global
-routes.
+routes. Hold is not repaired on the global routes: there the clock tree's
+wires came out longer than on the placement, and hold repair added 2,798
+to 4,106 buffers (runs 018 to 020), some of them 82 to 87 ps delay cells on
+spine scan paths that then missed setup, and in run 020 the global route
+overflowed behind them. On the routed wires hold at FF came out at +3.3 ps
+without that repair (run 021).
 
-The final stage (``flow/tmu/final.tcl``) writes ``final.def`` and
-``final.v``, extracts the wires with the kit's rules into ``final.spef`` and
-times them at both corners.
+ECO stage
+---------
+
+``flow/tmu/eco.tcl`` works on the routed layout. It first takes out the
+wires of the nets on which the router left violations and routes them
+again (in run 019 they came and went near 30, and the stage left them).
+It then extracts the wires, with the connection faults allowed where shorts
+are left (the figures then serve timing reports only), and reports setup at
+SS, hold at SS and FF and the slew and load violations. With nothing to
+mend it saves the layout unchanged.
+
+Its timing repair is written but turned off: on run 021 it took out hold
+buffers on failing setup paths (none), repaired slew with a 10% margin (189
+nets) and setup (37 endpoints), and legalized; that touched 6,716 nets,
+whose wires it took out, and the incremental global route gave them no new
+global routes, so that the detailed router began at 80,000 violations and
+was stopped at 55,000. A second try with the unchanged cells held in place
+and a full global route began at 64,000. Until the stage changes only the
+cells of the failing paths and routes their nets on global routes of their
+own, it saves the routed layout as it is, and its misses stand in
+``signoff/pending``.
+
+The final stage (``flow/tmu/final.tcl``) reads the ECO stage's database,
+writes ``final.def`` and ``final.v``, extracts the wires with the kit's
+rules into ``final.spef``, times them at both corners and reports the slew
+and load violations on them.
 
 GDS
 ---
@@ -402,8 +435,9 @@ target                   check                                             scrip
                          views, skew within 100 ps between registers
                          joined by a path, the H-tree's legs on M7 beside
                          the spine and no H-tree wire on M7 over it
-``tmu-checks``           every channel at most 12 um wide, hold buffers    ``scripts/top_checks.tcl``
-                         at most 10% of the top's cell area
+``tmu-checks``           every channel at most 12 um wide, hold buffers    ``scripts/top_checks.tcl``,
+                         at most 10% of the top's cell area, SLVT cells    ``scripts/check_slvt.tcl``
+                         at most 32% of the top's cells
 ``tmu-flat``             setup at SS and hold at SS and FF in both modes,  ``scripts/flat_timing.tcl``
                          with both levels' netlists linked flat and each
                          level's extracted wires, the partition's wires
@@ -417,57 +451,78 @@ OpenROAD, the flat timing in OpenSTA (``sta``).
 Results
 -------
 
-Run 016: commit b8e0c7d, ``make THREADS=4 tmu-final tmu-gds tmu-clock-report
-tmu-checks tmu-flat``, on the partition's hand-off views and routed files of
-its run 012. Timing is at SS and FF with 5% derates and the project's
+Run 021: route stage at 5d285d9 and ECO and final stages at 4bcff6b,
+``make THREADS=8 tmu-gds tmu-clock-report tmu-checks`` and ``make
+THREADS=4 tmu-flat``, on the partition's hand-off views and routed files of
+its run 017; the stages up to the repair are run 020's, whose inputs they
+share. Timing is at SS and FF with 5% derates and the project's
 uncertainty, on extracted wires but where marked.
 
 =================================  ==========  ==========  ==========  =============
 stage                              setup SS    hold SS     hold FF     violations
 =================================  ==========  ==========  ==========  =============
-behind the tree, placed wires      -105.5      -56.5       -47.9
-repaired, placed wires             -103.6      +22.5       +5.1
-global route, repaired             -84.8       +21.7       +6.6        1 edge, then
-                                                                       none
-routed, top with views             -100.1      +21.9       +5.1        0
-flat, ``func``                     -56.2       +21.9       -5.0
-flat, ``shift``                    +5,595.1    +35.6       +4.3
+behind the tree, placed wires      +18.3       -53.3       -41.0
+repaired, placed wires             +11.8       +20.1       +5.5
+global route                       -168.0      +20.6       -20.2       no edge short
+global route, setup repaired       -126.7      +17.0       -30.2       1 edge
+routed, top with views             -198.1      +16.3       +3.3        0
+flat, ``func``                     -192.3      +16.3       -6.1
+flat, ``shift``                    +5,687.0    +23.7       -10.6
 =================================  ==========  ==========  ==========  =============
 
-Every setup miss of the top is a partition's scan port in the ``func`` mode:
-the partition takes up to 537 ps from its clock pin to ``scan_out``, and the
-top gives ``scan_out`` 650 ps of output delay, so the two budgets add up to
-more than the cycle; ``scan_in`` into the partition likewise. The flat hold
-misses at FF are core inputs into the north registers, by 5.0 ps, because
-the flat run's mean clock arrival takes in the partitions' registers.
+The partitions' scan ports now meet their budgets. The setup misses of the
+routed top are six spine scan chains' first flops, which lie in the north
+band 120 um or more from their ``scan_in`` pins at the channel's ends; a
+``BUFx2`` of the slew repair drives 288 ps of that wire::
+
+  scan_in[10] (in)                        2.09
+  input33243/Y (BUFx2_ASAP7_75t_L)       37.84
+  load_slew36222/Y (BUFx4f_ASAP7_75t_L)  49.71
+  load_slew36224/Y (BUFx2_ASAP7_75t_SL) 287.72
+  load_slew36223/Y (BUFx3_ASAP7_75t_L)   51.24
+  u_core_port.gen_group[2].rotated_q[36]$_DFF_P_/SI    slack -198.08
+
+The flat hold misses at FF are inputs into the port registers, such as
+``acc_active`` and ``core_wr_op_valid`` (-10.6 ps in ``shift``) and
+``core_wr_op_data[19]`` (-6.1 ps in ``func``): the flat run counts port
+budgets from the mean arrival over both levels' registers. Seven nets break
+the slew limit on the extracted wires, the worst the reset to the partitions'
+``rst_n`` pins (0.63 ns at SS).
 
 =============================  ==============  =============================
 clock (routed top, SS)         figure          limit
 =============================  ==============  =============================
-tap arrivals                   176.6 to        spread 15 ps
-                               203.2 ps,
-                               spread 26.6 ps
-insertion                      418.5 ps        600 ps
-skew between registers         96.8 ps         100 ps
+tap arrivals                   133.9 to        spread 15 ps
+                               148.5 ps,
+                               spread 14.6 ps
+insertion                      281.9 to        600 ps
+                               371.8 ps
+skew between registers         86.1 ps         100 ps
 joined by a path
-H-tree legs on M7              0 of 242 um     the legs (see Routing)
+H-tree legs on M7              242.4 of        the legs
+                               241.9 um
 =============================  ==============  =============================
 
-The taps were balanced within 4.8 ps on placed wires, but the router chose
-the legs' layers itself (the west leg mostly on M5, the east one half on
-M3), which left the west taps 26.6 ps late.
+The west taps come 11 ps after the east ones: the west leg also drives the
+spine tap's driver, and its M6 jog in the north strip is 30.4 um against
+2.6 um. The clock report reads the partitions' own trees from their views.
+The flat run's ``report_clock_skew`` over both levels' netlists gives
+116.4 ps for setup, but between a register and a clock gate's clock pin
+inside ``u_part0``, a clock gating check, which the clock report's figure
+leaves out.
 
-The spine holds 6,028 flops on 32 chains of 188 to 189, a ``scan_en`` tree of
-666 buffers (76 sized up to BUFx6f), and 6,951 hold cells of 518 um2, 8.0%
-of its 6,511 um2 of cells. The one channel is 8.64 um wide. ``final.gds``
-holds the four copies of the partition's own layout on their outlines.
+The spine holds 32 chains of 188 to 189 flops, and 4,311 hold cells of
+351.9 um2, 5.5% of its 6,382.4 um2 of cells. The channels are 8.64 um (the
+centre) and 2.16 um (the north strip). ``final.gds`` holds the four copies
+of the partition's own layout on their outlines. The scan shift simulation
+passes on all 112 chains (19,736 flops), and the four-state simulation on
+the RTL and the synthesized top.
 
 Not done yet
 ------------
 
-The H-tree's legs are not on M7, and its taps, balanced on placed wires,
-spread by 26.6 ps once routed. The partitions' scan ports miss setup in the
-``func`` mode, and flat hold misses by 5 ps at FF. The legs need an M6
-pocket in the partition and its abstract and a router that keeps the
-H-tree's guides; the scan ports need a partition budget of about 300 ps.
-The figures rest on the partition's views and routed files of its run 012.
+Six spine scan paths miss setup in ``func`` by up to 198 ps, seven nets
+break the slew limit, one core input has lost its port buffer, and flat
+hold misses by up to 10.6 ps at FF on port inputs. These wait for an ECO
+stage that changes only the cells of the failing paths and routes their
+nets on global routes of their own (see `ECO stage`_).

@@ -52,9 +52,10 @@ reports, so that the block's registers and yours see the same edge.
 Outline and partitions
 ----------------------
 
-The block is 219.456 x 252.72 um, with its origin at the south-west corner,
-as the top's floorplan derives it (run 018). The outline is fixed at RTL
-freeze. The spine is the strip from x = 60.48 to 158.976 um, the centre
+The block is 222.912 x 252.72 um, with its origin at the south-west corner,
+as the top's floorplan derives it (run 021). The outline is fixed at RTL
+freeze (commit e35c7ca). The spine is the strip from x = 60.48 to
+162.432 um, the centre
 channel runs from y = 120.96 to 129.60 um, and a strip from y = 250.56 um to
 the north edge carries the clock's north bar over the north copies. The
 partition abstract (60.48 x 120.96 um) is placed four times as two mirrored
@@ -64,8 +65,8 @@ pairs, in ring order:
 instance        place           orientation  lower left (um)
 ==============  ==============  ===========  ==================
 ``u_part0``     north-west      R0           0, 129.60
-``u_part1``     north-east      MY           158.976, 129.60
-``u_part2``     south-east      R180         158.976, 0
+``u_part1``     north-east      MY           162.432, 129.60
+``u_part2``     south-east      R180         162.432, 0
 ``u_part3``     south-west      MX           0, 0
 ==============  ==============  ===========  ==================
 

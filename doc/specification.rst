@@ -354,8 +354,10 @@ total                                                         3,154
 The first estimate, 3,250 wires, counted the 63 shared command bits once for
 each half and allowed about 40 wires of control where only three cross.
 M3, M5 and M7 give 64.2 vertical tracks a micron. At two tracks a net, which
-leaves room for the supply straps and vias, the spine needs 98.20 um and is
-98.496 um wide (57 x 1.728 um). The core ports stay at the spine's north end
+leaves room for the supply straps and vias, the spine needs 98.20 um, which
+rounds up to 98.496 um (57 x 1.728 um); it is 101.952 um wide (59 steps),
+two steps more, because at 98.496 um the detailed route did not close
+beside the copies (runs 018 and 019). The core ports stay at the spine's north end
 and the accumulate ports at its south end, and the 2,048 core data wires
 never run down the spine. The global route of the placed top uses about
 55% of the vertical tracks through the middle of the spine (run 008,
@@ -374,21 +376,48 @@ west channel end    113     6.2         8.64 um, 140 slots
 east channel end    112     6.2         8.64 um, 140 slots
 ==================  ======  ==========  ============================
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit e35c7ca, the last change under ``rtl/`` and
+``models/``. The routed runs of both levels (partition run 017, top run
+021) called for no change to it: the reserved operation bits, which no
+port shows, are listed as unread inputs in the sign-off configuration.
+Coverage from the bench at freeze: lines and branches 100% at both levels,
+mutants 93.3% (control 95.0%) in the partition's run (017). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+named in the README.
+
+The outline is fixed from the routed results:
+
+=========  ==================  ==================  ======================
+level      die (um)            core (um)           from
+=========  ==================  ==================  ======================
+tmu_part   60.48 x 120.96      59.40 x 119.88      run 017, 53.1% routed
+tmu        222.912 x 252.72    222.912 x 252.72    run 021
+=========  ==================  ==================  ======================
+
+The top's spine is 101.952 um wide, two steps more than its 3,154 crossing
+wires need at two tracks a wire; at exactly that need the detailed route
+ended near 30 violations beside the copies (run 019), and with the two
+steps it closed with none (run 021).
+
 Outlines
 ~~~~~~~~
 
 The outline is derived by the floorplan script from the routed
-partition's abstract and the top's netlist (run 018).
+partition's abstract and the top's netlist (run 021).
 
 ==================  ==========================  ===================================
 item                size (um)                   from
 ==================  ==========================  ===================================
 partition           60.48 x 120.96              pins and routed cell area
-spine               98.496 wide, full height    3,154 crossing nets
+spine               101.952 wide, full height   3,154 crossing nets and
+                                                two steps of 1.728 um
 centre channel      8.64 high                   whole rows, M4 and M6 pitches
 north strip         2.16 high, over the north   the H-tree's way from the
                     copies                      north bar onto its M7 legs
-die                 219.456 x 252.72            2 x 60.48 + 98.496,
+die                 222.912 x 252.72            2 x 60.48 + 101.952,
                                                 2 x 120.96 + 8.64 + 2.16
 ==================  ==========================  ===================================
 

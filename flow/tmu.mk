@@ -167,12 +167,16 @@ $(TOP)/reports/9_route_%_timing.txt: $(TOP)/final.spef flow/tmu/mode_timing.tcl
 runs/tmu-placed.png: $(TOP)/6_place.odb flow/tmu/picture.tcl
 	$(call timed_step,$(TOP)/logs/picture.log,env $(top_env) DEF=$(TOP)/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/tmu/picture.tcl)
 
+# top: picture of the routed design
+runs/tmu-routed.png: $(TOP)/final.def flow/tmu/picture.tcl
+	$(call timed_step,$(TOP)/logs/picture_routed.log,env $(top_env) DEF=$(TOP)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/tmu/picture.tcl)
+
 # top: constraints and taps of the placed design against the limits
 $(TOP)/early.pass: $(TOP)/6_place.odb
 	$(call timed_step,$(TOP)/logs/early.log,signoff run signoff/tmu.toml --early $(TOP)/6_place.def)
 	@touch $@
 
-.PHONY: tmu-views tmu-floorplan tmu-pdn tmu-scan tmu-gpl tmu-place tmu-cts tmu-repair tmu-route tmu-eco tmu-final tmu-gds tmu-clock-report tmu-checks tmu-flat tmu-modes tmu-route-modes tmu-picture tmu-early
+.PHONY: tmu-views tmu-floorplan tmu-pdn tmu-scan tmu-gpl tmu-place tmu-cts tmu-repair tmu-route tmu-eco tmu-final tmu-gds tmu-clock-report tmu-checks tmu-flat tmu-modes tmu-route-modes tmu-picture tmu-picture-routed tmu-early
 tmu-views: $(PART_VIEW_FILES)
 tmu-floorplan: $(TOP)/2_floorplan.odb
 tmu-pdn: $(TOP)/3_pdn.odb
@@ -191,4 +195,5 @@ tmu-flat: $(TOP)/flat_func.pass $(TOP)/flat_shift.pass
 tmu-modes: $(TOP)/reports/6_place_func_timing.txt $(TOP)/reports/6_place_shift_timing.txt
 tmu-route-modes: $(TOP)/reports/9_route_func_timing.txt $(TOP)/reports/9_route_shift_timing.txt
 tmu-picture: runs/tmu-placed.png
+tmu-picture-routed: runs/tmu-routed.png
 tmu-early: $(TOP)/early.pass

@@ -34,6 +34,14 @@ run                                    commit   stage reached          WNS (ps) 
 `015 <015-top-signoff.rst>`_           cebac74  top sign-off (FAIL)    -51.8
 `016 <016-top-second-route.rst>`_      b8e0c7d  top route, extracted   -100.1    -2,650    +5.1       0         0      6,511
 `016 <016-top-second-route.rst>`_      b8e0c7d  flat timing, func      -56.2               -5.0
+`017 <017-partition-wider.rst>`_       7670f7b  detailed route         +31.0     0         +3.3                 0      3,075
+`017 <017-partition-wider.rst>`_       d13e942  detailed route         +27.3     0         +2.6                 0      3,086
+`017 <017-partition-wider.rst>`_       91254cd  sign-off (PASS)        +33.8     0         +3.3                 0      3,086
+`018 <018-top-strip-route.rst>`_       1d74954  top route, stopped     -23.3               +10.0      1         825
+`019 <019-top-band-corners.rst>`_      91ed061  top route, stopped     -72.5               +4.7       0         34
+`020 <020-top-wider-spine.rst>`_       91ed061  top route, stopped                                    9
+`021 <021-top-routed-signoff.rst>`_    5d285d9  top route, extracted   -198.1    -683      +3.3       1         0      6,382
+`021 <021-top-routed-signoff.rst>`_    4bcff6b  flat timing, func      -192.3              -6.1
 =====================================  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 The synthesis figures are ideal-clock estimates of the synthesis tool, with
