@@ -112,9 +112,11 @@ rail has a third of M8 and of M9, which gives 1.2 ohm a square. A feed point
 at 50 um then drops about 11.6 mV across the straps, and the vias down to
 the partitions' pins and the spine's lower grid add about 3 mV, so the top
 stays near 2.1%. At 55 um the drop reaches about 2.5% and fails. These are
-estimates, because the grid's drop has not been analysed yet. The
-partitions' own 0.6% is checked at their own level. The top's drop check
-takes its sources on M9 at these points (planned).
+estimates. The partitions' own 0.6% is checked at their own level. The
+top's drop check takes its sources on M9 at such points:
+``scripts/feed_points.py`` puts 30 on each rail, on the M9 straps nearest a
+grid of 5 columns by 6 rows spread evenly over the die (at most 50 um
+apart), and writes them into ``signoff/tmu.toml``.
 
 =========================  ==========
 full-activity estimate     mW

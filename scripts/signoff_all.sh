@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_JOBS:-8}"
+# The layouts repeat exactly only at a fixed thread count: the partition of
+# run 017 was laid out with 6 threads and the top of run 021 with 8.
+part_threads="${PART_THREADS:-6}"
+top_threads="${TOP_THREADS:-8}"
 passed=0
 failed=0
 failures=()
@@ -29,7 +33,7 @@ step() {
 }
 
 # Build the partition to GDS and its views
-step partition-layout make tmu_part-gds tmu_part-views THREADS="$jobs"
+step partition-layout make tmu_part-gds tmu_part-views THREADS="$part_threads"
 
 # Partition checks of the project's own
 step partition-scan-shift make tmu_part-scan-shift THREADS="$jobs"
@@ -39,7 +43,7 @@ step partition-targets make tmu_part-targets THREADS="$jobs"
 step partition-signoff signoff run signoff/tmu_part.toml -j "$jobs" --out build/signoff/tmu_part
 
 # Build the top to GDS
-step top-layout make tmu-gds THREADS="$jobs"
+step top-layout make tmu-gds THREADS="$top_threads"
 
 # Top checks of the project's own
 step top-scan-shift make tmu-scan-shift THREADS="$jobs"
