@@ -102,7 +102,7 @@ Power
 
 The partitions bring their VDD and VSS pins up to M6, and the top joins them
 through M7 to its own grid of dense M8 and M9 straps. The block's supply pins
-for the chip are its M9 straps. Feed them at points no more than 50 um apart
+for the chip are its M9 straps. Feed them at points no more than 35 um apart
 on each rail, in both directions.
 
 The pitch comes from the top's share of the static drop, 2.4% of 0.7 V
@@ -111,12 +111,16 @@ grid is sized for 6 W/mm2 over a partition (8.6 A/mm2 on each rail). Each
 rail has a third of M8 and of M9, which gives 1.2 ohm a square. A feed point
 at 50 um then drops about 11.6 mV across the straps, and the vias down to
 the partitions' pins and the spine's lower grid add about 3 mV, so the top
-stays near 2.1%. At 55 um the drop reaches about 2.5% and fails. These are
-estimates. The partitions' own 0.6% is checked at their own level. The
-top's drop check takes its sources on M9 at such points:
-``scripts/feed_points.py`` puts 30 on each rail, on the M9 straps nearest a
-grid of 5 columns by 6 rows spread evenly over the die (at most 50 um
-apart), and writes them into ``signoff/tmu.toml``.
+stays near 2.1%. At 55 um the drop reaches about 2.5% and fails. These
+were estimates, and the measured drop is higher: ``scripts/feed_points.py``
+puts the top's feed points on the M9 straps nearest a grid spread evenly
+over the die, and the static drop check read 3.24% (VDD) and 2.90% (VSS)
+with points at most 50 um apart (30 a rail), and 2.62% and 2.49% at most
+35 um apart (56 a rail), the worst points inside the partitions (run 021).
+Both miss the 2.4% limit: the top's grid from M7 to M9 needs more metal
+before the feed pitch can be fixed, and the 35 um points stand in
+``signoff/tmu.toml`` until then. The partitions' own 0.6% is checked at
+their own level.
 
 =========================  ==========
 full-activity estimate     mW

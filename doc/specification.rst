@@ -383,8 +383,9 @@ The RTL is frozen at commit e35c7ca, the last change under ``rtl/`` and
 ``models/``. The routed runs of both levels (partition run 017, top run
 021) called for no change to it: the reserved operation bits, which no
 port shows, are listed as unread inputs in the sign-off configuration.
-Coverage from the bench at freeze: lines and branches 100% at both levels,
-mutants 93.3% (control 95.0%) in the partition's run (017). A later RTL
+Coverage from the bench at freeze: lines and branches 100% at both levels;
+mutants 30 of 30 (control 16 of 20) in the top's sign-off run (021) and
+28 of 30 (control 19 of 20) in the partition's (017). A later RTL
 change needs a reason from a report, a review or a failing test, and is
 named in the README.
 

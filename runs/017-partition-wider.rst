@@ -32,8 +32,8 @@ figure                                 run 012      run 017      limit
 =====================================  ===========  ===========  ==========
 outline (um)                           51.84 x      60.48 x
                                        120.96       120.96
-routed utilization (target check)      64.7% (010)  52.9%        54% +- 2
-hold buffers, share of cell area       5.8% (010)  5.2%         10%
+routed utilization (target check)      64.7%, 010   52.9%        54% +- 2
+hold buffers, share of cell area       5.8%, 010    5.2%         10%
 SLVT share                             0%           0%           32%
 setup SS, sign-off (ps)                +48.5        +44.9        0
 hold FF, sign-off (ps)                 +6.5         +0.7         0

@@ -14,7 +14,7 @@ hold buffers behind the tree           3,785        4,276
 hold buffers on the global routes      2,798        3,051
 setup SS on the global routes,         -23.3        -72.5
 after repair (ps)
-global route after repair (edges)      not rerouted 0
+global route after repair (edges)      none run     0
 detailed route, violations left        825          34
 =====================================  ===========  =============
 

@@ -42,6 +42,7 @@ run                                    commit   stage reached          WNS (ps) 
 `020 <020-top-wider-spine.rst>`_       91ed061  top route, stopped                                    9
 `021 <021-top-routed-signoff.rst>`_    5d285d9  top route, extracted   -198.1    -683      +3.3       1         0      6,382
 `021 <021-top-routed-signoff.rst>`_    4bcff6b  flat timing, func      -192.3              -6.1
+`021 <021-top-routed-signoff.rst>`_    4bcff6b  top sign-off (FAIL)    -186.1              +3.0                 0      6,383
 =====================================  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 The synthesis figures are ideal-clock estimates of the synthesis tool, with
