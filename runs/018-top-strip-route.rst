@@ -38,7 +38,7 @@ Two differences from run 016, whose route closed, stand beside the spine:
   edge, where in run 016 the west pair lay just over the copies.
 - Hold was repaired to 10 ps everywhere, and on the global routes 757
   endpoints took 2,798 hold buffers; the incremental global route after
-  that repair reported "Incremental routing of 0 nets", so those nets
+  that repair reported no net rerouted, so those nets
   reached the detailed router without global routes. Setup on the global
   routes was -23.3 ps behind that repair, on a spine scan chain's first
   flop, where an 82 ps ``HB1xp67`` hold buffer stood.

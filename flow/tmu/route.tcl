@@ -44,7 +44,7 @@ detailed_placement
 global_route -end_incremental
 
 # The incremental route once took up none of the nets of 2,982 new hold
-# buffers ("Incremental routing of 0 nets", run 018), which then reached
+# buffers (it reported no net rerouted, run 018), which then reached
 # the detailed router without guides. The whole design is routed globally
 # once more, which takes under a minute.
 route_globally $reports/9_route_congestion_repaired.rpt
