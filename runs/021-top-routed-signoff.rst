@@ -186,3 +186,10 @@ endpoints but still took out the wires of 6,730 nets, and began at 80,119;
 it was stopped. How the stage marks nets as touched, and how the router is
 to take up a few changed nets on a routed layout, is the next thing to
 find out.
+
+With the new pending list, ``signoff run signoff/tmu.toml --only
+slack,electrical -j 6`` on the same layout gave::
+
+  OPEN  electrical   6 of 13 items passed, 646 s
+  OPEN  slack        33 of 36 items passed, 648 s
+  SIGNOFF PARTIAL tmu (not signed off): 0 passed; open: slack, electrical
