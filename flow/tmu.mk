@@ -35,6 +35,19 @@ $(PART_VIEW_FILES) &: $(TOP)/key/part_views | $(PART_VIEW_DB)
 	$(call pnr_step,$(TOP)/logs/part_views_FF.log,flow/tmu/part_views.tcl,CORNER=FF $(part_view_env))
 endif
 
+# partition: its registers' clock arrivals behind its clock pin, which the
+# top's hold repair counts into the flat run's port reference
+PART_CLOCK := $(TOP)/part_clock.tcl
+PART_NETLIST ?= $(PART)/final.v
+PART_SPEF ?= $(PART)/final.spef
+
+$(PART_CLOCK): $(PART_NETLIST) $(PART_SPEF) constraints/tmu_part.sdc flow/clock_sinks.tcl flow/tmu/part_clock.tcl
+	@mkdir -p $(TOP)/part_clock
+	@grep -v set_driving_cell constraints/tmu_part.sdc > $(TOP)/part_clock/tmu_part.sdc
+	$(call pnr_step,$(TOP)/logs/part_clock.log,flow/tmu/part_clock.tcl,PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
+	  VIEW_SDC=$(TOP)/part_clock/tmu_part.sdc OUT=$@ LIBS_SS="$(call top_cell_libs,SS) $(MACRO_LIBS)" \
+	  LIBS_FF="$(call top_cell_libs,FF) $(MACRO_LIBS)")
+
 # extraction rules of the kit
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -52,7 +65,7 @@ TOP_CELL_LEFS := $(foreach vt,$(TOP_VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(cal
 top_env = LEVEL=tmu RESULTS=$(TOP) REPORTS=$(TOP)/reports SDC=constraints/tmu.sdc SIGNOFF_MODE=func RCX_RULES=$(RCX_RULES) \
 	LIBS_SS="$(call top_cell_libs,SS) $(MACRO_LIBS) $(PART_VIEW_SS)" \
 	LIBS_FF="$(call top_cell_libs,FF) $(MACRO_LIBS) $(PART_VIEW_FF)" \
-	CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(PART_VIEW_LEF)"
+	CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(PART_VIEW_LEF)" PART_CLOCK=$(PART_CLOCK)
 
 # top: layout stages, each from the database of the one before
 $(TOP)/key/2_floorplan: $(TOP)/key/1_synth $(TOP)/key/part_views FORCE
@@ -91,8 +104,8 @@ $(TOP)/key/7_cts: $(TOP)/key/6_place FORCE
 $(TOP)/7_cts.odb: $(TOP)/key/7_cts | $(TOP)/6_place.odb
 	$(call pnr_step,$(TOP)/logs/7_cts.log,flow/tmu/clock_tree.tcl,$(top_env))
 
-$(TOP)/key/8_repair: $(TOP)/key/7_cts FORCE
-	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/ports.tcl flow/tmu/repair.tcl,$(KIT_WORDS))
+$(TOP)/key/8_repair: $(TOP)/key/7_cts $(PART_CLOCK) FORCE
+	$(call content_key,$< $(PART_CLOCK) $(LAYOUT_COMMON) flow/clock_sinks.tcl flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/ports.tcl flow/tmu/repair.tcl,$(KIT_WORDS))
 
 $(TOP)/8_repair.odb: $(TOP)/key/8_repair | $(TOP)/7_cts.odb
 	$(call pnr_step,$(TOP)/logs/8_repair.log,flow/tmu/repair.tcl,$(top_env))
@@ -103,8 +116,8 @@ $(TOP)/key/9_route: $(TOP)/key/8_repair FORCE
 $(TOP)/9_route.odb: $(TOP)/key/9_route | $(TOP)/8_repair.odb
 	$(call pnr_step,$(TOP)/logs/9_route.log,flow/tmu/route.tcl,$(top_env))
 
-$(TOP)/key/10_eco: $(TOP)/key/9_route FORCE
-	$(call content_key,$< $(LAYOUT_COMMON) flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/extract.tcl flow/tmu/ports.tcl flow/tmu/eco.tcl,$(KIT_WORDS))
+$(TOP)/key/10_eco: $(TOP)/key/9_route $(PART_CLOCK) FORCE
+	$(call content_key,$< $(PART_CLOCK) $(LAYOUT_COMMON) flow/clock_sinks.tcl flow/settings/tmu.tcl flow/tmu/clocked.tcl flow/tmu/extract.tcl flow/tmu/ports.tcl flow/tmu/eco.tcl,$(KIT_WORDS))
 
 $(TOP)/10_eco.odb: $(TOP)/key/10_eco | $(TOP)/9_route.odb
 	$(call pnr_step,$(TOP)/logs/10_eco.log,flow/tmu/eco.tcl,$(top_env))
@@ -144,8 +157,6 @@ $(TOP)/reports/top_checks.txt: $(TOP)/final.def scripts/top_checks.tcl flow/sett
 
 # top: flat timing of both levels in each mode, from their routed netlists
 # and extracted wires
-PART_NETLIST ?= $(PART)/final.v
-PART_SPEF ?= $(PART)/final.spef
 flat_env = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef PART_NETLIST=$(PART_NETLIST) \
 	PART_SPEF=$(PART_SPEF) SDC=constraints/tmu.sdc SETTINGS=flow/settings/tmu.tcl \
 	LIBS_SS="$(call top_cell_libs,SS) $(MACRO_LIBS)" LIBS_FF="$(call top_cell_libs,FF) $(MACRO_LIBS)"

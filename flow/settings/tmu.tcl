@@ -158,12 +158,16 @@ set clock_max_slew 80
 # a few ps from the top's own, and missed hold at FF by 5.0 ps on core
 # inputs into the north port registers with a 5 ps margin (run 016), and
 # by 6.1 ps (func) and 10.6 ps (shift) with 10 ps on the core inputs and
-# 5 ps on the others (run 021). Every data input is therefore repaired to a
-# margin of its own; 10 ps for every path (run 018) added 2,798 hold
+# 5 ps on the others (run 021), and still by 5.9 and 10.2 ps with 20 ps on
+# every data input (run 026): the layout took its reference register before
+# its wires were loaded, and the flat run's reference lies 13 ps earlier at
+# FF. The layout now reads its constraints after its wires, and repairs the
+# data inputs to a margin of their own beyond the flat run's reference
+# (flow/tmu/clocked.tcl); 10 ps for every path (run 018) added 2,798 hold
 # buffers on the global routes.
 set setup_margin 10
 set hold_margin 5
-set input_hold_margin 20
+set input_hold_margin 10
 set slew_margin 30
 set cap_margin 20
 set enable_span_limit 30

@@ -1,9 +1,14 @@
 # Top stages behind the clock tree
 
-# Open a stage at the slow and fast corners. The constraints are read with
-# the tree built, so that clocks are propagated and the port budgets count
-# from the registers' mean clock arrival.
-proc open_clocked {name} {
+source flow/clock_sinks.tcl
+
+# Open a stage at the slow and fast corners with its wires, estimated or
+# extracted by the script in wires, and only then read the constraints with
+# the tree built: the port budgets count from the register nearest the mean
+# clock arrival, which the wires move by tens of ps, and a reference taken
+# before them stays for the whole session (sign-off reads its constraints
+# after the extracted wires too).
+proc open_clocked {name wires} {
   puts "opening $name at SS and FF"
   define_corners SS FF
   foreach corner {SS FF} {
@@ -12,9 +17,19 @@ proc open_clocked {name} {
     }
   }
   read_db $::results/$name.odb
-  set ::clock_tree_built 1
-  read_timing_setup
+  source $::env(SET_RC)
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  uplevel #0 $wires
+  set ::clock_tree_built 1
+  with_output_to_variable sdc_log {read_sdc $::env(SDC)}
+  puts -nonewline $sdc_log
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $sdc_log]
+  if {[llength $unmatched]} {
+    error "constraints match nothing: [join $unmatched {; }]"
+  }
+  set_dont_use $::env(DONT_USE)
+  set ::port_words [at_mean_arrival clk]
+  puts "port budgets of $name count from [get_full_name [lindex $::port_words end]]"
 }
 
 # Report setup at SS and hold at SS and FF with the wires that the stage has
@@ -44,17 +59,84 @@ proc report_clocked {name} {
   report_design_area
 }
 
+# The flat run's port reference: the mean clock arrival over the registers
+# of both levels, the partitions' own behind each copy's clock pin (from
+# the figures of flow/tmu/part_clock.tcl). Return how much later the
+# constraints' reference register (in words, as at_mean_arrival gives it) is
+# clocked than that mean, the most over both modes and both corners, in ps.
+proc flat_reference_offset {words} {
+  source $::env(PART_CLOCK)
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "no reference register for the port budgets"
+  }
+  set reference [lindex $words $at+1]
+  set copies [get_cells -filter "ref_name == tmu_part"]
+  if {[llength $copies] != 4} {
+    error "found [llength $copies] partition copies, not 4"
+  }
+  set offset -1e9
+  foreach {mode value} {func 0 shift 1} {
+    set_case_analysis $value [get_ports scan_en]
+    foreach corner {SS FF} {
+      lassign [clock_sink_sum $corner tmu_part [expr {$mode eq "shift"}]] count sum
+      lassign [dict get $part_clock $mode $corner] part_count part_sum
+      foreach copy $copies {
+        set arrival [clock_arrival_at [get_pins [get_full_name $copy]/clk] $corner]
+        set sum [expr {$sum + $part_count * $arrival + $part_sum}]
+        incr count $part_count
+      }
+      set mean [expr {$sum / $count}]
+      set at_reference [clock_arrival_at $reference $corner]
+      set offset [expr {max($offset, $at_reference - $mean)}]
+      puts [format "flat port reference (%s, %s): mean %.1f ps over %d registers; %s at %.1f ps" \
+        $mode $corner $mean $count [get_full_name $reference] $at_reference]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $offset
+}
+
+# Worst hold slack in ps of the paths from the data inputs, at SS and FF,
+# with scan_en free, against the flat run's reference (the budgets'
+# minimum moved earlier by the given offset for the report, and set back).
+proc flat_input_hold {flat} {
+  set data_inputs [get_ports -filter "direction == input" {core_* acc_* scan_in*}]
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$::port_words -min [expr {-$flat}] $data_inputs
+  set worst {}
+  foreach corner {SS FF} {
+    set path_ends [find_timing_paths -from $data_inputs -path_delay min -scenes $corner -group_path_count 1]
+    if {![llength $path_ends]} {
+      error "no hold path from the data inputs at $corner"
+    }
+    lappend worst [expr {[[lindex $path_ends 0] slack] * 1e12}]
+  }
+  set_input_delay {*}$::port_words -min 0 $data_inputs
+  set_case_analysis 0 [get_ports scan_en]
+  return $worst
+}
+
 # Repair hold with scan_en free and the kit's delay cells allowed, the data
-# inputs to a margin of their own: their budget's minimum is moved earlier
-# by the difference for the repair, and set back after it.
+# inputs to a margin of their own, counted from the earlier of the
+# constraints' reference and the flat run's: their budget's minimum is moved
+# earlier by the difference for the repair, and set back after it. The
+# repair keeps the setup margin: a delay cell costs about twice at SS what
+# it gives at FF, and without the margin two HB3 cells on a core input took
+# its setup slack to 0 ps. The reference register is the one that the
+# constraints took when the stage was opened: a budget set again with
+# another register would stand beside the first one.
 proc repair_hold {} {
   set data_inputs [get_ports -filter "direction == input" {core_* acc_* scan_in*}]
-  set extra [expr {$::input_hold_margin - $::hold_margin}]
+  set words $::port_words
+  set flat [expr {max(0.0, [flat_reference_offset $words])}]
+  set extra [expr {$::input_hold_margin - $::hold_margin + $flat}]
+  puts [format "hold repair: data inputs to %.1f ps beyond the margin, %.1f ps of it for the flat reference" $extra $flat]
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $data_inputs
-  repair_timing -hold -hold_margin $::hold_margin
-  set_input_delay {*}[at_mean_arrival clk] -min 0 $data_inputs
+  set_input_delay {*}$words -min [expr {-$extra}] $data_inputs
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+  set_input_delay {*}$words -min 0 $data_inputs
   set_dont_use $::hold_cells
   set_case_analysis 0 [get_ports scan_en]
 }

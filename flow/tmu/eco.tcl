@@ -4,7 +4,16 @@ source flow/common.tcl
 source flow/tmu/clocked.tcl
 source flow/tmu/extract.tcl
 source flow/tmu/ports.tcl
-open_clocked 9_route
+
+# extract the routed wires as the final stage does
+proc read_extracted_wires {spef} {
+  extract_wires
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+open_clocked 9_route {read_extracted_wires $results/9_route.spef}
 set block [ord::get_db_block]
 
 # Timing repair can be switched off. The stage then only routes again the
@@ -44,15 +53,6 @@ foreach name $left_nets {
 }
 puts "ECO: [llength $left_nets] nets with routing violations of the route stage: [lrange $left_nets 0 19]"
 
-# extract the routed wires as the final stage does
-proc read_extracted_wires {spef} {
-  extract_wires
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
-read_extracted_wires $results/9_route.spef
 report_clocked 10_eco_before
 
 # Pins over their slew or load limit. They are judged with scan_en free,
@@ -86,7 +86,13 @@ proc eco_state {} {
 lassign [eco_state] setup hold_ss hold_ff electrical
 puts "ECO before: setup SS $setup ps, hold SS $hold_ss ps, hold FF $hold_ff ps, $electrical slew and load violations"
 
-set hold_missed [expr {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0)}]
+# Hold from the data inputs against the flat run's port reference, which
+# lies earlier than the constraints' own (flow/tmu/clocked.tcl).
+set flat_offset [expr {max(0.0, [flat_reference_offset $port_words])}]
+lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
+puts [format "ECO before: hold from the data inputs against the flat reference (%.1f ps earlier): SS %.2f ps, FF %.2f ps" \
+  $flat_offset $input_hold_ss $input_hold_ff]
+set hold_missed [expr {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0 || $input_hold_ss < 0 || $input_hold_ff < 0)}]
 set mend [expr {$eco_repair && ($setup < 0 || $hold_missed || $electrical)}]
 if {!$eco_repair} {
   puts "ECO: timing repair is off"
@@ -188,7 +194,8 @@ if {$mend} {
     repair_timing -setup -setup_margin 0 -skip_size_down
   }
   lassign [eco_state] setup hold_ss hold_ff electrical
-  if {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0)} {
+  lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
+  if {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0 || $input_hold_ss < 0 || $input_hold_ff < 0)} {
     repair_hold
   }
   keep_port_buffers eco
@@ -316,3 +323,5 @@ if {$violations} {
 read_extracted_wires $results/10_eco.spef
 lassign [eco_state] setup hold_ss hold_ff electrical
 puts "ECO after: setup SS $setup ps, hold SS $hold_ss ps, hold FF $hold_ff ps, $electrical slew and load violations"
+lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
+puts [format "ECO after: hold from the data inputs against the flat reference: SS %.2f ps, FF %.2f ps" $input_hold_ss $input_hold_ff]

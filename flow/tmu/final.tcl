@@ -3,17 +3,17 @@
 source flow/common.tcl
 source flow/tmu/clocked.tcl
 source flow/tmu/extract.tcl
-open_clocked 10_eco
-
-write_def $results/final.def
-write_verilog $results/final.v
 
 # Both corners read the one set of wires that the kit's rules give.
-extract_wires
-write_spef $results/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $results/final.spef
+open_clocked 10_eco {
+  extract_wires
+  write_spef $results/final.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $results/final.spef
+  }
 }
+write_def $results/final.def
+write_verilog $results/final.v
 report_clocked final
 
 # slew and load on the extracted wires, at both corners

@@ -21,9 +21,10 @@ if {$stage eq "6_place"} {
   report_tns
   report_worst_slack -min
 } else {
-  open_clocked $stage
-  foreach corner {SS FF} {
-    read_spef -corner $corner $results/final.spef
+  open_clocked $stage {
+    foreach corner {SS FF} {
+      read_spef -corner $corner $results/final.spef
+    }
   }
   report_clocked ${stage}_$mode
 }

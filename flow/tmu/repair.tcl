@@ -3,8 +3,7 @@
 source flow/common.tcl
 source flow/tmu/clocked.tcl
 source flow/tmu/ports.tcl
-open_clocked 7_cts
-estimate_parasitics -placement
+open_clocked 7_cts {estimate_parasitics -placement}
 report_clocked 8_repair_tree
 
 # slew, load and fanout again behind the tree, with scan_en free

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/tmu/clocked.tcl
 source flow/tmu/ports.tcl
-open_clocked 8_repair
+open_clocked 8_repair {estimate_parasitics -placement}
 set block [ord::get_db_block]
 
 # Route globally and count the overflow from the congestion report. Up to
