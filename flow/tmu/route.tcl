@@ -39,8 +39,25 @@ report_clocked 9_route_global
 # global routes hold repair added 2,798 to 4,106 buffers (runs 018 to 020),
 # some of them 82 to 87 ps delay cells on spine scan paths that then missed
 # setup, and in run 020 the global route overflowed on 9 edges behind them.
+#
+# The hold cells of the repair stage are held for this repair. On the
+# global routes setup reads up to 100 ps worse than on the routed wires,
+# and the repair otherwise sized them up for setup: in the first run with
+# hold repaired against the flat run's port reference, hold from the data
+# inputs lost 29 ps at FF between the repair stage and the routed layout,
+# and the ECO stage added 2,128 hold buffers, which took the hold cells
+# over their 10% share of the top's cell area.
+set hold_cells_held {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]} {
+    lappend hold_cells_held [$inst getName]
+  }
+}
+puts "route stage: [llength $hold_cells_held] hold cells held in the setup repair"
+set_dont_touch [get_cells $hold_cells_held]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch [get_cells $hold_cells_held]
 keep_port_buffers repair_timing
 detailed_placement
 global_route -end_incremental
