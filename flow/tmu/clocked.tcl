@@ -97,18 +97,26 @@ proc flat_reference_offset {words} {
   return $offset
 }
 
-# Worst hold slack in ps of the paths from the data inputs, at SS and FF,
+# The inputs repaired to a hold margin of their own: every input that is
+# timed in some mode, all but the clock and scan_en, which each mode holds
+# constant. rst_n is one of them: left out, it missed flat hold at FF by
+# 2.1 ps in the shift mode into u_front_end.rst_q (run 028).
+proc margin_inputs {} {
+  get_ports -filter "direction == input" {core_* acc_* scan_in* rst_n}
+}
+
+# Worst hold slack in ps of the paths from those inputs, at SS and FF,
 # with scan_en free, against the flat run's reference (the budgets'
 # minimum moved earlier by the given offset for the report, and set back).
 proc flat_input_hold {flat} {
-  set data_inputs [get_ports -filter "direction == input" {core_* acc_* scan_in*}]
+  set data_inputs [margin_inputs]
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}$::port_words -min [expr {-$flat}] $data_inputs
   set worst {}
   foreach corner {SS FF} {
     set path_ends [find_timing_paths -from $data_inputs -path_delay min -scenes $corner -group_path_count 1]
     if {![llength $path_ends]} {
-      error "no hold path from the data inputs at $corner"
+      error "no hold path from the inputs at $corner"
     }
     lappend worst [expr {[[lindex $path_ends 0] slack] * 1e12}]
   }
@@ -127,11 +135,11 @@ proc flat_input_hold {flat} {
 # constraints took when the stage was opened: a budget set again with
 # another register would stand beside the first one.
 proc repair_hold {} {
-  set data_inputs [get_ports -filter "direction == input" {core_* acc_* scan_in*}]
+  set data_inputs [margin_inputs]
   set words $::port_words
   set flat [expr {max(0.0, [flat_reference_offset $words])}]
   set extra [expr {$::input_hold_margin - $::hold_margin + $flat}]
-  puts [format "hold repair: data inputs to %.1f ps beyond the margin, %.1f ps of it for the flat reference" $extra $flat]
+  puts [format "hold repair: inputs to %.1f ps beyond the margin, %.1f ps of it for the flat reference" $extra $flat]
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
   set_input_delay {*}$words -min [expr {-$extra}] $data_inputs

@@ -86,11 +86,11 @@ proc eco_state {} {
 lassign [eco_state] setup hold_ss hold_ff electrical
 puts "ECO before: setup SS $setup ps, hold SS $hold_ss ps, hold FF $hold_ff ps, $electrical slew and load violations"
 
-# Hold from the data inputs against the flat run's port reference, which
+# Hold from the inputs against the flat run's port reference, which
 # lies earlier than the constraints' own (flow/tmu/clocked.tcl).
 set flat_offset [expr {max(0.0, [flat_reference_offset $port_words])}]
 lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
-puts [format "ECO before: hold from the data inputs against the flat reference (%.1f ps earlier): SS %.2f ps, FF %.2f ps" \
+puts [format "ECO before: hold from the inputs against the flat reference (%.1f ps earlier): SS %.2f ps, FF %.2f ps" \
   $flat_offset $input_hold_ss $input_hold_ff]
 set hold_missed [expr {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0 || $input_hold_ss < 0 || $input_hold_ff < 0)}]
 set mend [expr {$eco_repair && ($setup < 0 || $hold_missed || $electrical)}]
@@ -324,4 +324,4 @@ read_extracted_wires $results/10_eco.spef
 lassign [eco_state] setup hold_ss hold_ff electrical
 puts "ECO after: setup SS $setup ps, hold SS $hold_ss ps, hold FF $hold_ff ps, $electrical slew and load violations"
 lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
-puts [format "ECO after: hold from the data inputs against the flat reference: SS %.2f ps, FF %.2f ps" $input_hold_ss $input_hold_ff]
+puts [format "ECO after: hold from the inputs against the flat reference: SS %.2f ps, FF %.2f ps" $input_hold_ss $input_hold_ff]
