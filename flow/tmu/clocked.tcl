@@ -125,25 +125,26 @@ proc flat_input_hold {flat} {
   return $worst
 }
 
-# Repair hold with scan_en free and the kit's delay cells allowed, the data
-# inputs to a margin of their own, counted from the earlier of the
-# constraints' reference and the flat run's: their budget's minimum is moved
-# earlier by the difference for the repair, and set back after it. The
-# repair keeps the setup margin: a delay cell costs about twice at SS what
-# it gives at FF, and without the margin two HB3 cells on a core input took
-# its setup slack to 0 ps. The reference register is the one that the
-# constraints took when the stage was opened: a budget set again with
-# another register would stand beside the first one.
-proc repair_hold {} {
+# Repair hold with scan_en free and the kit's delay cells allowed: every
+# path to margin, and the inputs to input_margin beyond the earlier of the
+# constraints' reference and the flat run's. The inputs' minimum budget is
+# moved earlier by the difference for the repair, and set back after it.
+# Further options go to repair_timing. The repair keeps the setup margin: a
+# delay cell costs about twice at SS what it gives at FF, and without the
+# margin two HB3 cells on a core input took its setup slack to 0 ps. The
+# reference register is the one that the constraints took when the stage
+# was opened: a budget set again with another register would stand beside
+# the first one.
+proc repair_hold {margin input_margin args} {
   set data_inputs [margin_inputs]
   set words $::port_words
   set flat [expr {max(0.0, [flat_reference_offset $words])}]
-  set extra [expr {$::input_hold_margin - $::hold_margin + $flat}]
-  puts [format "hold repair: inputs to %.1f ps beyond the margin, %.1f ps of it for the flat reference" $extra $flat]
+  set extra [expr {$input_margin - $margin + $flat}]
+  puts [format "hold repair: every path to %.1f ps, the inputs to %.1f ps beyond it, %.1f ps of that for the flat reference" $margin $extra $flat]
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
   set_input_delay {*}$words -min [expr {-$extra}] $data_inputs
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin {*}$args
   set_input_delay {*}$words -min 0 $data_inputs
   set_dont_use $::hold_cells
   set_case_analysis 0 [get_ports scan_en]

@@ -27,6 +27,13 @@ set eco_repair 1
 # hold at FF as -2.5 ps (run 025).
 set eco_hold_repair 1
 
+# The ECO's hold repair mends what misses and no more: every path and the
+# inputs beyond the flat run's reference to 2 ps, not the repair stage's
+# margins of 5 and 10 ps, and ends that meet that are left as they are.
+# With the repair stage's margins it added 2,205 hold buffers and touched
+# 5,948 nets to mend a dozen spine scan paths and one input (run 029).
+set eco_hold_margin 2
+
 # Nets of the violations that the route stage left. Run 019 left 34 at the
 # corners of the south band beside the copies.
 proc drc_nets {report} {
@@ -196,7 +203,7 @@ if {$mend} {
   lassign [eco_state] setup hold_ss hold_ff electrical
   lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
   if {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0 || $input_hold_ss < 0 || $input_hold_ff < 0)} {
-    repair_hold
+    repair_hold $eco_hold_margin $eco_hold_margin -hold_missed_only
   }
   keep_port_buffers eco
 }

@@ -119,7 +119,7 @@ keep_port_buffers repair_timing
 # Hold is repaired with scan_en free, so that the shift paths are repaired
 # with the functional ones. Hold buffers come from the kit's delay cells,
 # which the flow's list of barred cells would otherwise keep out.
-repair_hold
+repair_hold $hold_margin $input_hold_margin
 keep_port_buffers repair_hold
 detailed_placement
 check_placement -verbose
