@@ -393,19 +393,41 @@ takes the place of ``htree_spine``.
 Timing behind the tree
 ----------------------
 
-Behind the tree every stage is timed at SS and FF in one session, with the
-constraints read with ``clock_tree_built`` set, so that the port budgets
-count from the registers' mean clock arrival. The repair stage
+Behind the tree every stage is timed at SS and FF in one session. Each
+stage first loads its wires (estimated on the placement, or extracted from
+the routed layout) and only then reads the constraints with
+``clock_tree_built`` set, so that the port budgets count from the register
+nearest the mean clock arrival on those wires, as sign-off takes it after
+its extracted wires; read before them, the reference stayed on a register
+that the wires moved by tens of ps. The repair stage
 (``flow/tmu/repair.tcl``) repairs slew, load and fanout with ``scan_en``
 free and margins of 30% and 20%, then setup in the ``func`` mode, then hold
 with ``scan_en`` free, so that the shift paths are repaired with the
-functional ones, and legalizes. Hold is repaired to 5 ps, and to 10 ps on
-the core inputs: flat timing counts the port budgets from the mean arrival
-over both levels' registers, a few ps from the top's own, and missed hold
-at FF by 5.0 ps on core inputs into the north registers (run 016). The
-stage moves the core inputs' minimum budget 5 ps earlier for the repair and
-sets it back after it; 10 ps on every path took 2,798 more hold buffers on
-the global routes (run 018). Before setup it sizes up to BUFx6f each
+functional ones, and legalizes.
+
+Hold is repaired to 5 ps, keeping the 10 ps setup margin, and the inputs
+(``core_*``, ``acc_*``, ``scan_in*`` and ``rst_n``: all but ``clk`` and
+``scan_en``, which each mode holds constant) to 10 ps beyond the flat run's
+port reference; ``rst_n``, left out, missed flat hold at FF by 2.1 ps in the
+``shift`` mode (run 028). Flat timing counts the port budgets from the mean clock
+arrival over both levels' registers, which lies earlier than the top's own:
+13 ps at FF in ``func`` and 20 ps in ``shift``, where the flat timer gives
+the registers behind a clock gate no rising arrival and the mean counts
+only the others. The step ``part_clock`` (``flow/tmu/part_clock.tcl``)
+measures the partition's register count and its registers' arrivals
+behind its clock pin from the partition's routed netlist and wires, in
+each mode at SS and FF; the hold repair (``flow/tmu/clocked.tcl``) adds
+each copy's share at the arrival of its clock pin to the top's own
+registers, takes the most by which the top's reference lies later than
+that mean, and moves the data inputs' minimum budget earlier by it and the
+margin for the repair. Runs 016 to 026 missed flat hold at FF on port
+inputs by 5 to 10.6 ps with margins of 5 to 20 ps against the top's own
+reference; 10 ps on every path took 2,798 more hold buffers on the global
+routes (run 018). Without the setup margin two HB3 cells on a core input
+took its setup slack to 0 ps, since a delay cell costs about twice at SS
+what it gives at FF.
+
+Before setup the repair stage sizes up to BUFx6f each
 ``scan_en`` buffer whose net spans over 40 um: one such branch met the slew
 limit on placed wires and reached 0.55 ns once routed round the north band,
 which sign-off counts in both modes. Repairing slew again on the global
@@ -421,8 +443,11 @@ congestion and counts the overflow in the congestion report. It lets at most
 two gcell edges through to the detailed router, because the global router
 once kept one edge of overflow over a partition pin's gcell, which lies
 within the partition and has no capacity of its own; the route after repair
-then ended with none. It repairs setup and hold again on the global routes
-and routes the changed nets anew.
+then ended with none. It repairs setup again on the global routes, with
+the repair stage's hold cells held (``dont_touch``), and routes the changed
+nets anew: there setup reads up to 100 ps worse than on the routed wires,
+and left free the repair sized about 180 hold cells up to buffers, so that
+hold from the inputs lost 29 ps at FF before routing (run 027).
 It then replaces the global router's guides of the four H-tree nets by the
 planned bars and legs (``flow/tmu/htree_guides.tcl``): M6 along the bars, M7
 along the legs, M5 for the stubs to the partition taps, and a stack of every
@@ -473,14 +498,20 @@ call, and the timing after. On run 024 it mended a 3.8 ps setup miss by
 resizing one repeater, touched 2 nets, and the router went from 28
 violations to 0.
 
-Hold is left to the repair stage (``eco_hold_repair 0``). On the run 022
-layout the stage's hold repair added 2,242 buffers and touched 5,970 nets,
-and the flow then read setup at -4.3 ps, but sign-off read that layout at
-+0.5 ps setup and +7.4 ps hold, while without it the release run read hold
-at FF as -2.5 ps (run 025). ``flow/tmu/ports.tcl`` puts a port buffer back
-after the repair; it takes only ``BUF`` cells for port buffers, so after a
-hold repair that put a delay cell at a port it adds one more buffer, which
-sign-off does not ask for (it counts the delay cell as the port's buffer).
+The stage also reports hold from the inputs against the flat run's port
+reference (see `Timing behind the tree`_), and repairs hold
+(``eco_hold_repair 1``) where hold misses at SS or FF or the inputs miss
+that reference: every path and the inputs beyond that reference to 2 ps
+(``eco_hold_margin``), with ends that meet 2 ps left as they are
+(``-hold_missed_only``). With the repair stage's margins of 5 and 10 ps
+the repair padded every end between them and zero: 2,128 buffers and 5,849
+nets touched in run 027, where the route stage had undone hold cells, and
+2,205 buffers and 5,948 nets for a dozen spine scan paths in run 029; the
+hold cells then came to 10.1% of the cell area (run 027). In run 028, with
+the hold cells held in the route stage, the routed layout met the inputs'
+hold by 3.9 ps at FF and the stage resized one cell and touched 2 nets. ``flow/tmu/ports.tcl`` takes a
+delay cell at a port as its buffer, as sign-off counts it, and puts a
+buffer back at a port that lost its own in a repair.
 
 The final stage (``flow/tmu/final.tcl``) reads the ECO stage's database,
 writes ``final.def`` and ``final.v``, extracts the wires with the kit's

@@ -50,6 +50,11 @@ run                                    commit   stage reached          WNS (ps) 
 `025 <025-release-signoff.rst>`_       249f0ad  sign-off (PASS)        +33.8     0         +3.3                 0      3,086
 `025 <025-release-signoff.rst>`_       249f0ad  top sign-off (FAIL)    +22.3               -2.5                 0      6,172
 `026 <026-top-hold-fixed.rst>`_        3392822  top sign-off (PASS)    +38.8               +2.0                 0      6,183
+`027 <027-flat-reference.rst>`_       db98a44  top route, extracted   +0.5                +8.8       0         0      6,311
+`027 <027-flat-reference.rst>`_       db98a44  flat timing, func      +10.4               +6.2
+`028 <028-hold-cells-held.rst>`_      021c145  top route, extracted   +2.3                +1.4       0         0      6,181
+`028 <028-hold-cells-held.rst>`_      021c145  flat timing, func      +17.9               +0.6
+`029 <029-eco-hold-margin.rst>`_      85b3749  top ECO, stopped       -2.8                -6.1       0
 =====================================  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 The synthesis figures are ideal-clock estimates of the synthesis tool, with
