@@ -29,14 +29,14 @@ export DONT_USE SYNTH_DONT_USE TIE_HIGH TIE_LOW TAP_CELL PORT_BUFFER SYNTH_SDC_D
 .PHONY: all help FORCE signoff ci ci-flow clean-part clean-top \
 	tmu_part-synth tmu_part-floorplan tmu_part-pdn tmu_part-scan tmu_part-gpl \
 	tmu_part-place tmu_part-equiv tmu_part-equiv-gpl tmu_part-check tmu_part-check-gpl \
-	tmu_part-picture tmu_part-counts tmu-synth tmu_part-cts tmu_part-route \
+	tmu_part-picture tmu_part-picture-routed tmu_part-counts tmu-synth tmu_part-cts tmu_part-route \
 	tmu_part-gds tmu_part-views tmu_part-scan-shift tmu_part-targets
 
 all: tmu_part-place tmu-synth
 
 help:
 	@echo "tmu_part-synth tmu_part-counts tmu_part-floorplan tmu_part-pdn tmu_part-scan tmu_part-gpl tmu_part-place"
-	@echo "tmu_part-equiv tmu_part-equiv-gpl tmu_part-check tmu_part-check-gpl tmu_part-picture"
+	@echo "tmu_part-equiv tmu_part-equiv-gpl tmu_part-check tmu_part-check-gpl tmu_part-picture tmu_part-picture-routed"
 	@echo "tmu-synth ci-flow clean-part clean-top, and the top layout targets of flow/tmu.mk"
 
 # Content keys. A stage is redone when the content of its inputs changes, not
@@ -192,6 +192,10 @@ $(PART)/%.check: $(PART)/%.odb scripts/check_floorplan.tcl flow/settings/tmu_par
 runs/tmu_part-placed.png: $(PART)/6_place.odb flow/picture.tcl
 	$(call timed_step,$(PART)/logs/picture.log,env $(part_env) DEF=$(PART)/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl)
 
+# partition: picture of the routed design at its outline
+runs/tmu_part-routed.png: $(PART)/final.def flow/picture.tcl
+	$(call timed_step,$(PART)/logs/picture_routed.log,env $(part_env) DEF=$(PART)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl)
+
 tmu_part-synth: $(PART)/1_synth.v
 tmu_part-counts: $(PART)/units/1_synth.v
 tmu_part-floorplan: $(PART)/2_floorplan.odb
@@ -210,6 +214,7 @@ tmu_part-equiv: $(PART)/equiv/6_place.pass
 tmu_part-check-gpl: $(PART)/5_gpl.check
 tmu_part-check: $(PART)/6_place.check
 tmu_part-picture: runs/tmu_part-placed.png
+tmu_part-picture-routed: runs/tmu_part-routed.png
 
 # top: synthesis with the partition as a box
 TOP_SYNTH_ENV := SYNTH_TOP=tmu SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/tmu.sdc \
