@@ -1,5 +1,5 @@
 027: the top's hold repaired against the flat run's port reference
-=================================================================
+==================================================================
 
 The top alone at the content of db98a44, on a copy of run 026's build (run
 025's partition): ``make THREADS=8 tmu-final``, then ``make -j2 tmu-flat

@@ -50,11 +50,14 @@ run                                    commit   stage reached          WNS (ps) 
 `025 <025-release-signoff.rst>`_       249f0ad  sign-off (PASS)        +33.8     0         +3.3                 0      3,086
 `025 <025-release-signoff.rst>`_       249f0ad  top sign-off (FAIL)    +22.3               -2.5                 0      6,172
 `026 <026-top-hold-fixed.rst>`_        3392822  top sign-off (PASS)    +38.8               +2.0                 0      6,183
-`027 <027-flat-reference.rst>`_       db98a44  top route, extracted   +0.5                +8.8       0         0      6,311
-`027 <027-flat-reference.rst>`_       db98a44  flat timing, func      +10.4               +6.2
-`028 <028-hold-cells-held.rst>`_      021c145  top route, extracted   +2.3                +1.4       0         0      6,181
-`028 <028-hold-cells-held.rst>`_      021c145  flat timing, func      +17.9               +0.6
-`029 <029-eco-hold-margin.rst>`_      85b3749  top ECO, stopped       -2.8                -6.1       0
+`027 <027-flat-reference.rst>`_        db98a44  top route, extracted   +0.5                +8.8       0         0      6,311
+`027 <027-flat-reference.rst>`_        db98a44  flat timing, func      +10.4               +6.2
+`028 <028-hold-cells-held.rst>`_       021c145  top route, extracted   +2.3                +1.4       0         0      6,181
+`028 <028-hold-cells-held.rst>`_       021c145  flat timing, func      +17.9               +0.6
+`029 <029-eco-hold-margin.rst>`_       85b3749  top ECO, stopped       -2.8                -6.1       0
+`030 <030-release-signoff.rst>`_       e099d3d  sign-off (PASS)        +33.8     0         +3.3                 0      3,086
+`030 <030-release-signoff.rst>`_       e099d3d  top sign-off (PASS)    +18.1               +4.1                 0      6,212
+`030 <030-release-signoff.rst>`_       e099d3d  flat timing, func      +21.0               +1.9
 =====================================  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 The synthesis figures are ideal-clock estimates of the synthesis tool, with
@@ -64,3 +67,10 @@ wires by fan-out alone.
 tmu_part-picture``): banks 0 and 1 on the west edge, banks 2 and 3 back to
 back on the north edge, the M5 and M6 straps, and the spine edge on the
 right.
+
+``tmu_part-routed.png`` shows the routed partition of run 030 at its
+60.48 x 120.96 um outline (``make tmu_part-picture-routed``), and
+``tmu-routed.png`` the routed top of run 030 (``make
+tmu-picture-routed``): the four copies around the spine, with the
+spine's cells and wires. ``tmu-placed.png`` shows the placed top of
+run 008, the congestion run (``make tmu-picture``).

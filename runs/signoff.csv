@@ -3,18 +3,18 @@ tmu,bench_cycles,2744
 tmu,bench_move_rate_idle,1
 tmu,bench_move_rate_shared,0.5
 tmu,bench_vertical_rate,16
-tmu,cell_area_um2,6183.04
+tmu,cell_area_um2,6212.38
 tmu,core_area_um2,56334.3
 tmu,die_area_um2,56334.3
 tmu,excepted_endpoints,0
 tmu,exceptions,2
-tmu,hold_slack_ns,0.002013
+tmu,hold_slack_ns,0.004075
 tmu,period_ns,1
-tmu,power_mw,272.102
-tmu,setup_slack_ns,0.038806
+tmu,power_mw,271.931
+tmu,setup_slack_ns,0.018129
 tmu,synth_cells,18092
 tmu,timed_endpoints,37412
-tmu,wire_length_um,1.32215e+06
+tmu,wire_length_um,1.32245e+06
 tmu_part,bench_cycles,2744
 tmu_part,bench_move_rate_idle,1
 tmu_part,bench_move_rate_shared,0.5
