@@ -386,8 +386,9 @@ Both partition tap drivers take one size, and ``htree_balance`` mirrors the
 spine tap's driver on the east leg, so that both legs carry the same load.
 On the routed top of run 021, without that load and with the drivers sized
 apart, the west taps came 11 ps after the east ones (spread 14.6 ps); on
-run 022 they lie 6.2 ps apart, and the spread, with the spine tap, is
-10.1 ps (`Results`_). In the tree stage the tree builder's root buffer later
+run 022 they lay 6.2 ps apart with a spread, the spine tap included, of
+10.1 ps, and on run 030 7.4 ps apart with a spread of 11.1 ps
+(`Results`_). In the tree stage the tree builder's root buffer later
 takes the place of ``htree_spine``.
 
 Timing behind the tree
@@ -555,52 +556,51 @@ OpenROAD, the flat timing in OpenSTA (``sta``).
 Results
 -------
 
-Run 025, the release run: ``make signoff`` from a clean checkout of
-249f0ad, the top laid out with 8 threads on the partition of the same run.
-Its top is the same as run 022's up to the ECO stage. Timing is at SS and FF
-with 5% derates and the project's uncertainty, on extracted wires but where
-marked.
+Run 030, the release run of release 1.1: ``make signoff`` from a clean
+checkout of e099d3d, the top laid out with 8 threads on the partition of the
+same run. Timing is at SS and FF with 5% derates and the project's
+uncertainty, on extracted wires but where marked.
 
 =================================  ==========  ==========  ==========  =============
 stage                              setup SS    hold SS     hold FF     violations
 =================================  ==========  ==========  ==========  =============
-repaired, placed wires             +12.5       +23.5       +6.8
-global route                       -89.0       +24.2       -8.9        no edge short
-global route, setup repaired       -36.4       +12.3       -8.3        no edge short
-routed, top with views (flow)      +8.6        +14.8       -4.0        0
-sign-off, worst mode               +22.3                   -2.5
-flat, ``func``                     +16.0       +14.8       -7.1
-flat, ``shift``                    +5,683.0    +17.4       -0.8
+repaired, placed wires             +9.9        +23.8       +6.9
+global route                       -95.0       +25.1       -20.9       no edge short
+global route, setup repaired       -8.9        +20.4       -5.7        no edge short
+routed, before the ECO (flow)      -2.8        +13.9       -6.1        0
+routed, after the ECO (flow)       +7.5        +14.0       +2.5        0
+sign-off, worst mode               +18.1                   +4.1        0 DRC
+flat, ``func``                     +21.0       +13.9       +1.9
+flat, ``shift``                    +5,653.3    +13.9       +5.9
 =================================  ==========  ==========  ==========  =============
 
-The spine's scan chains start at the flops nearest their pins, the
-partitions' reset pins have buffers of their own in the channel, every port
-keeps a buffer, and the scan_en tree's long nets are split (run 022). The
-hold misses at FF are a scan path between two spine registers in sign-off
-(4 endpoints, 4.6 ps in all) and port inputs in flat timing, where the flat
-run's port reference lies about 27 ps earlier at FF than the top's.
+Before the ECO the inputs met hold against the flat run's reference (23.4
+ps earlier than the top's at FF) by -0.4 ps at FF, and a dozen spine scan
+paths into ``u_core_port``'s output registers missed by up to 6.1 ps. The
+ECO stage added 17 hold buffers, resized 10 cells and touched 54 nets; the
+router began at 110 violations and ended at 0.
 
 =============================  ==============  =============================
 clock (routed top, SS)         figure          limit
 =============================  ==============  =============================
-tap arrivals                   140.8 to        spread 15 ps
-                               150.9 ps,
-                               spread 10.1 ps
-insertion                      280.3 to        600 ps
-                               373.6 ps
-skew between registers         78.0 ps         100 ps
-joined by a path               (66.6 flat)
+tap arrivals                   141.4 to        spread 15 ps
+                               152.5 ps,
+                               spread 11.1 ps
+insertion                      281.5 to        600 ps
+                               375.4 ps
+skew between registers         79.4 ps         100 ps
+joined by a path               (73.1 flat)
 H-tree legs on M7              242.4 of        the legs
                                241.9 um
 =============================  ==============  =============================
 
-The spine tap arrives last (150.9 ps); the west taps come 6.2 ps after the
+The spine tap arrives last (152.5 ps); the west taps come 7.4 ps after the
 east ones. The clock report and the flat run give the skew into clock-gating
-checks beside the register figure (103.3 ps and 116.4 ps), whose own checks
-pass with 346.9 ps (setup) and 98.0 ps (hold at FF) of slack.
+checks beside the register figure (102.1 ps and 116.4 ps), whose own checks
+pass with 359.1 ps (setup) and 97.8 ps (hold at FF) of slack.
 
-The spine holds 32 chains of 188 to 189 flops, and 5,556 hold cells of
-449.8 um2, 7.3% of its 6,171.5 um2 of cells, 9.0% of them SLVT. The
+The spine holds 32 chains of 188 to 189 flops, and 5,734 hold cells of
+490.7 um2, 7.9% of its 6,212.0 um2 of cells; 8.1% of its cells are SLVT. The
 channels are 8.64 um (the centre) and 2.16 um (the north strip).
 ``final.gds`` holds the four copies of the partition's own layout on their
 outlines. The scan shift simulation passes on all 112 chains (19,736
@@ -609,11 +609,10 @@ flops), and the four-state simulation on the RTL and the synthesized top.
 Not done yet
 ------------
 
-Hold at FF misses by 2.5 ps on four spine endpoints in sign-off, and by 7.1
-ps (``func``) and 0.8 ps (``shift``) on port inputs in flat timing. The ECO
-stage's hold repair, which is off, cleared the first on a layout of the same
-stages (run 022); it needs ``flow/tmu/ports.tcl`` to take a delay cell as a
-port's buffer first. The second needs the inputs repaired against the flat
-run's reference. The M7 pairs over the partitions of run 024 take the static
-drop from 2.14% to 0.76% and wait for a whole sign-off run.
-
+The top signs off (run 030), and its flat run passes in both modes. Hold
+is met with little to spare (+4.1 ps at FF in sign-off, +1.9 ps flat), on
+spine scan paths into ``u_core_port``'s output registers, which the ECO
+stage mends to 2 ps. The M7 pairs over the partitions of run 024 take the
+static drop from 2.14% to 0.76% and wait for a whole sign-off run. The
+partition's views differ from flat timing in the ``shift`` mode (see the
+integration notes).

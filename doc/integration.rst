@@ -10,10 +10,11 @@ the `interface document <interface.rst>`_, and the sizes and budgets below
 are derived in the `specification <specification.rst>`_. A figure measured
 on a synthesis or layout run names its record in ``runs/``.
 
-The block is not signed off. The views below come from the routed top of
-run 025, the release run (its layout is run 022's), and the routed partition
-of the same run, and every figure that rests on them is an estimate until
-the top signs off (see `Open items`_).
+The block is signed off at release 1.1 (commit e099d3d): both levels gave
+SIGNOFF PASS in its release run, run 030, ``make signoff`` from a clean
+checkout. The views below come from the routed top and the routed partition
+of that run, and the figures name the run that made them. What stays open
+is under `Open items`_.
 
 Hand-off views
 --------------
@@ -35,7 +36,7 @@ is committed.
    * - ``top/tmu.gds``
      - merged layout: the top's cells and wires, the four copies of the
        partition's own layout and the SRAMs
-     - ``make tmu-gds`` (``flow/tmu/stream.py``), run 025
+     - ``make tmu-gds`` (``flow/tmu/stream.py``), run 030
    * - ``top/tmu.lef``
      - abstract: 4,906 signal pins, VDD and VSS on M9 and M8, M1 to M9
        blocked
@@ -52,7 +53,7 @@ is committed.
      - ``flow/tmu/handoff_abstract.tcl``
    * - ``top/tmu.spef``
      - extracted wires of the top, for every corner
-     - ``make tmu-final`` (``flow/tmu/final.tcl``), run 025
+     - ``make tmu-final`` (``flow/tmu/final.tcl``), run 030
    * - ``top/tmu_func.sdc``, ``tmu_shift.sdc``
      - ``constraints/tmu.sdc`` with the mode fixed and the clock tree taken
        as built
@@ -61,11 +62,11 @@ is committed.
        ``_FF.lib``
      - the partition's abstract and timing models, as the top's run reads
        them
-     - ``make tmu_part-views`` (``flow/tmu_part/views.tcl``), run 017
+     - ``make tmu_part-views`` (``flow/tmu_part/views.tcl``), run 030
    * - ``tmu_part/tmu_part.v``, ``tmu_part.spef``
      - the partition's routed netlist and extracted wires, read once for
        each copy in flat timing
-     - ``make tmu_part-route``, run 017
+     - ``make tmu_part-route``, run 030
    * - ``htree/htree.def``, ``htree.log``
      - the H-tree alone on the placed top (see the `top layout guide
        <flow_top.rst>`_, Clock tree)
@@ -90,18 +91,22 @@ session with exactly its abstract's pins, each mode's constraints read on
 ``tmu.v`` with the partition's slow view and ``tmu.spef`` with nothing
 unmatched, ``clk`` at the mode's period and ``scan_en`` fixed, and the GDS
 has ``tmu`` as its only top cell, four ``tmu_part`` copies and the
-abstract's extent. On the views of runs 021 and 017 it gave::
+abstract's extent. On the views of run 030 it gave (excerpt)::
 
   check tmu lef pins: 4906 signal pins against 4906 in the layout: pass
   check tmu lef pin places: 4906 pins on the layout's layer, edge and box: pass
   check tmu lef supply VDD: 34 on M1, 34 on M2, 252 on M8, 74 on M9, the layout's pin on M1/M2/M8/M9: pass
   check liberty tmu_TT.lib: tmu_TT/tmu loads with 4906 pins and 9642 arc sets: pass
   check tmu_part lef pin places: 2060 pins on the layout's layer, edge and box: pass
-  check sdc tmu_func.sdc: 0 constraints match nothing, clk at 1000.0 ps, scan_en at 0 (setup -198.0 ps, hold 16.3 ps at SS on the netlist and views): pass
-  check sdc tmu_shift.sdc: 0 constraints match nothing, clk at 10000.0 ps, scan_en at 1 (setup 5680.6 ps, hold 19.5 ps at SS on the netlist and views): pass
+  check liberty tmu_part_FF.lib: tmu_part_FF/tmu_part loads with 2060 pins and 4122 arc sets: pass
+  check sdc tmu_func.sdc: 0 constraints match nothing, clk at 1000.0 ps, scan_en at 0 (setup 8.4 ps, hold 13.9 ps at SS on the netlist and views): pass
+  check sdc tmu_shift.sdc: 0 constraints match nothing, clk at 10000.0 ps, scan_en at 1 (setup 5668.5 ps, hold 13.9 ps at SS on the netlist and views): pass
   check gds partitions: 4 instances of tmu_part under tmu, its layout drawn: pass
   check gds extent: (0.000, -0.027) to (222.912, 252.747) um, the abstract's (0.000, -0.027) to (222.912, 252.747): pass
   PASS: abstracts, timing views and GDS agree with the layouts
+
+Its manifest names ``commit e099d3d, with changes``: the working copy's one
+change was ``runs/signoff.csv``, which the run's sign-off wrote.
 
 With the abstract's pin ``core_rd_data[5]`` taken out, and in a second copy
 with ``core_wr_data[7]`` moved from M3 to M5, it failed as it should::
@@ -236,16 +241,16 @@ clock leaves it, and the ``shift`` mode runs the same ``clk`` at 100 MHz.
 =============================  ===========================  ==========  =================================
 item                           figure                       limit       source
 =============================  ===========================  ==========  =================================
-``clk`` pin                    M7, north edge,                          ``final.def``, run 025
+``clk`` pin                    M7, north edge,                          ``final.def``, run 030
                                x = 111.44 um
-insertion, SS                  267.9 to 356.5 ps            600 ps      ``make handoff``, run 022 layout
-insertion, TT                  210.9 to 274.7 ps                        ``make handoff``, run 022 layout
-insertion, FF                  173.6 to 238.4 ps                        ``make handoff``, run 022 layout
-insertion, SS, with the        280.3 to 373.6 ps            600 ps      clock report, run 025
+insertion, SS                  269.1 to 358.1 ps            600 ps      ``make handoff``, run 030
+insertion, TT                  211.2 to 280.7 ps                        ``make handoff``, run 030
+insertion, FF                  173.8 to 244.2 ps                        ``make handoff``, run 030
+insertion, SS, with the        281.5 to 375.4 ps            600 ps      clock report, run 030
 port's driving cell
-tap arrivals, SS               140.8 to 150.9 ps,           15 ps       clock report, run 025
-                               spread 10.1 ps
-skew between registers         78.0 ps                      100 ps      clock report, run 025
+tap arrivals, SS               141.4 to 152.5 ps,           15 ps       clock report, run 030
+                               spread 11.1 ps
+skew between registers         79.4 ps                      100 ps      clock report, run 030
 joined by a path, SS
 shift frequency                100 MHz
 =============================  ===========================  ==========  =================================
@@ -319,7 +324,7 @@ low in ``func``, where ``tmu_func.sdc`` sets it to 0. The spine's chain
 lengths and ends are in ``build/tmu/reports/scan_chains.txt``, and the
 inverting chains are those that the scan shift test reports (`verification
 document <verification.rst>`_). The scan shift simulation passes on all 112
-chains of the routed netlists (run 025).
+chains of the routed netlists (run 030).
 
 Power and supply
 ----------------
@@ -345,13 +350,13 @@ The static drop may reach 3% of the 0.7 V supply on each rail, shared as
 =======================================  ===========  ===========  ======  ==================
 level                                    VDD          VSS          limit   run
 =======================================  ===========  ===========  ======  ==================
-partition, the worse rail                0.41%        0.41%        0.6%    017, sign-off
-top, bumps on a 40 um grid               2.14%        2.14%        2.4%    021, ``--only ir``
+partition, the worse rail                0.41%        0.41%        0.6%    030, sign-off
+top, bumps on a 40 um grid               2.135%       2.137%       2.4%    030, sign-off
 both levels                              2.55%        2.55%        3%      sum of the above
 =======================================  ===========  ===========  ======  ==================
 
-The top's figures were measured on the routed layout of run 021 with these
-bumps. The pad sets the pitch, because M9 is thin and a feed point one
+The top's figures were measured on the routed layout of run 030 with these
+bumps, and run 021's layout read the same 2.14%. The pad sets the pitch, because M9 is thin and a feed point one
 strap wide spreads its current through a large resistance. Fed at single
 points on the straps, the top read 2.62% (VDD) and 2.49% (VSS) with the
 points at most 35 um apart on each rail, and 3.24% and 2.90% at 50 um. With
@@ -364,7 +369,7 @@ partitions' own M6 pins. The check draws a partition's current (84 mA on
 each rail) at the middle of each of its 23 M6 pin straps, so each strap's
 share runs along the strap from the nearest M7 crossings, 2.2 to 3.2 um
 away. On the strap that carries most, that segment drops 8.7 mV of the
-top's 15.0 mV.
+top's 15.0 mV (run 021's voltage map).
 
 The power comes from the sign-off runs, on the routed netlists with their
 extracted wires, at TT with the activity of the bench's workload run
@@ -374,10 +379,11 @@ estimate.
 ================================  ======  ===========================================
 part                              mW      run
 ================================  ======  ===========================================
-top's own cells, spine and tree   38.8    021 (``runs/signoff.csv``)
-one partition                     58.9    017 (``runs/signoff.csv``)
-of which its four banks           46.4    017 (``build/signoff/tmu_part/report.json``)
-block, top and four partitions    274.4   sum of the above
+top's own cells, spine and tree   36.3    030 (``build/signoff/tmu/report.json``,
+                                          the block less its four partitions)
+one partition                     58.9    030 (``runs/signoff.csv``)
+of which its four banks           46.4    030 (``build/signoff/tmu_part/report.json``)
+block, top and four partitions    271.9   030 (``runs/signoff.csv``)
 ================================  ======  ===========================================
 
 The banks draw 11.6 mW each here, against the 6 mW at full activity that
@@ -413,50 +419,53 @@ Timing models against flat timing
 the partition's Liberty views, as the top's run and your chip run do, and
 once flat, with both levels' netlists and extracted wires. It compares the
 worst slack at every port bus and at the worst internal paths and fails on
-a difference over 10 ps, the hold uncertainty of the constraints. On the
-layout of run 025, in ``func``:
+a difference over 10 ps, the hold uncertainty of the constraints. Both
+sessions count the port budgets from one register, the one that the views
+session takes as nearest the mean clock arrival: over both levels'
+registers the mean lies earlier (13 ps at FF in ``func``), which is a
+matter of the constraints' reference and not of the model, and the flat
+session prints its own reference beside the table. On the layout of run
+030:
 
 =====================================  ==========  ==========  ==========
-group                                  setup SS    hold SS     hold FF
+largest difference, flat less views    setup SS    hold SS     hold FF
 =====================================  ==========  ==========  ==========
-every port bus, views against flat     3.6 ps      3.5 ps      13.5 ps
-spine registers                        3.6 ps      0.0 ps      2.3 ps
-into a partition copy                  3.6 ps      3.7 ps      8.4 to 10.6 ps
-out of a partition copy                0.5 to      0.3 to      6.1 to 8.7 ps
-                                       3.5 ps      3.9 ps
+``func``, port buses                   0.6 ps      0.4 ps      -8.5 ps
+                                                               (``scan_out``)
+``func``, spine registers              0.0 ps      0.0 ps      0.0 ps
+``func``, into a partition copy        0.0 ps      -0.1 ps     3.8 to 4.7 ps
+``func``, out of a partition copy      0.1 to      0.4 ps      -4.8 to -7.1 ps
+                                       0.5 ps
+``shift``, port buses                  0.4 ps      0.4 ps      -7.7 ps
+                                                               (``scan_out``)
+``shift``, into a partition copy       25.1 to     9.4 to      6.7 to 11.0 ps
+                                       30.1 ps     12.1 ps
+``shift``, out of a partition copy     0.0 to      0.4 ps      -4.8 ps
+                                       0.1 ps
 =====================================  ==========  ==========  ==========
 
-The check fails, on every port bus at FF and into ``u_part3`` at FF. The
-difference is the same 13.5 ps on every port: the port budgets count from
-the register nearest the mean clock arrival, and over both levels' registers
-that mean lies earlier at FF than over the spine's registers alone, which
-is all the views show. Paths between spine registers agree to 2.3 ps. A
-chip run with the views therefore reads 13.5 ps more hold slack at FF on the
-block's inputs than the flat layout has, and this difference is an open
-item. The ``shift`` mode was
-checked on the layout of run 021 only, where the port buses differed by
-15.2 ps at FF.
+``func`` passes. ``shift`` fails on paths into the copies, where the views
+read less slack than flat timing, by up to 30.1 ps on setup at 5.7 ns of
+slack and 12.1 ps on hold at SS; a chip run with the views is pessimistic
+there. The likely cause, not yet tried: the views are written without a
+mode, with ``scan_en`` free, so that an arc into a copy covers its scan
+paths with its functional ones. It is an open item.
 
 Open items
 ----------
 
-The block is not signed off. Each item stands in ``signoff/pending`` with
-its run, or is a gap of the hand-off itself.
+Both levels sign off (run 030). These stand open, each in
+``signoff/pending`` with its run or as a gap of the hand-off itself.
 
-- Hold at FF misses by 2.5 ps in ``func`` and ``shift`` on 4 endpoints of
-  the top, the worst a scan path from ``u_front_end.cmd_rd_pred[28]`` into
-  ``u_core_port.gen_group[2].output_q[112]``, because the ECO stage leaves
-  hold to the repair stage on placed wires (run 025).
-- Flat hold at FF misses by 7.1 ps in ``func`` (``core_wr_op_pred[24]``) and
-  0.8 ps in ``shift`` (``scan_in[29]``) on port inputs: the flat run's port
-  reference lies about 27 ps earlier at FF than the top's, more than the
-  20 ps to which the inputs are repaired (run 025).
-- The timing views differ from flat timing of the same layout by 13.5 ps at
-  FF on every port bus and by 10.6 ps into ``u_part3``, over the 10 ps
-  margin (``make tmu-model-check``, run 025, ``func``).
-- The static drop meets the top's 2.4% only with the bumps placed as stated
-  above; moved by 10 to 20 um it read 2.24% (run 021). M7 pairs at half the
-  pitch over the partitions read 0.76% (run 024) but are not in the flow yet.
+- The timing views differ from flat timing in ``shift`` by up to 30.1 ps
+  into the copies, the views pessimistic (``make tmu-model-check``, run
+  030); in ``func`` they agree within 8.5 ps.
+- Hold is met with little to spare: +4.1 ps at FF in the top's sign-off
+  and +1.9 ps in flat ``func`` timing (run 030), on spine scan paths.
+- The static drop meets the top's 2.4% only with the bumps placed as
+  stated above; moved by 10 to 20 um it read 2.24% (run 021). M7 pairs at
+  half the pitch over the partitions read 0.76% (run 024) but are not in
+  the flow.
 - The SPEF of each level comes from the kit's one set of extraction rules,
   so SS, TT and FF share it.
 - ``tmu_func.sdc`` and ``tmu_shift.sdc`` source the sign-off helper
@@ -466,5 +475,5 @@ its run, or is a gap of the hand-off itself.
 - The power and the timing of the banks rest on the bank's typical-only
   model.
 - The top's views follow ``build/tmu/final.*``. A new layout of the top
-  needs ``make handoff`` again. The views were built and checked on the run
-  022 layout, which run 025 rebuilt unchanged.
+  needs ``make handoff`` again. The views were built and checked on run
+  030's layouts.
