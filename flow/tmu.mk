@@ -166,6 +166,18 @@ $(TOP)/flat_%.pass: $(TOP)/final.v $(TOP)/final.spef scripts/flat_timing.tcl flo
 	@grep -E "^(setup|hold|flat|PASS|FAIL)" $(TOP)/logs/flat_$*.log
 	@touch $@
 
+# top: flat timing of the shift mode again in the layout's timer. The open
+# timer gives the registers behind a clock gate, whose test enable the mode
+# holds at 1, no rising clock, and so leaves 2,336 of a copy's 3,431
+# registers and the spine's gated ones out of its shift run; the layout's
+# timer clocks them (run 032). Its port budgets take the reference
+# register's early clock arrival, not the sign-off timer's, which costs the
+# 4 ns shift budgets nothing but would read 24 ps worse on func outputs.
+$(TOP)/flat_shift_gated.pass: $(TOP)/final.v $(TOP)/final.spef scripts/flat_timing.tcl flow/settings/tmu.tcl
+	$(call pnr_step,$(TOP)/logs/flat_shift_gated.log,scripts/flat_timing.tcl,$(flat_env) MODE=shift REPORT=$(TOP)/reports/flat_shift_gated.txt)
+	@grep -E "^(setup|hold|flat|PASS|FAIL)" $(TOP)/logs/flat_shift_gated.log
+	@touch $@
+
 # top: timing of the placed design in each mode
 $(TOP)/reports/6_place_%_timing.txt: $(TOP)/6_place.odb flow/tmu/mode_timing.tcl
 	$(call pnr_step,$(TOP)/logs/timing_$*.log,flow/tmu/mode_timing.tcl,$(top_env) SIGNOFF_MODE=$* STAGE=6_place)
@@ -202,7 +214,7 @@ tmu-final: $(TOP)/final.spef
 tmu-gds: $(TOP)/final.gds
 tmu-clock-report: $(TOP)/reports/clock_report.txt
 tmu-checks: $(TOP)/reports/top_checks.txt $(TOP)/reports/slvt.txt
-tmu-flat: $(TOP)/flat_func.pass $(TOP)/flat_shift.pass
+tmu-flat: $(TOP)/flat_func.pass $(TOP)/flat_shift.pass $(TOP)/flat_shift_gated.pass
 tmu-modes: $(TOP)/reports/6_place_func_timing.txt $(TOP)/reports/6_place_shift_timing.txt
 tmu-route-modes: $(TOP)/reports/9_route_func_timing.txt $(TOP)/reports/9_route_shift_timing.txt
 tmu-picture: runs/tmu-placed.png
