@@ -546,12 +546,20 @@ target                   check                                             scrip
 ``tmu-flat``             setup at SS and hold at SS and FF in both modes,  ``scripts/flat_timing.tcl``
                          with both levels' netlists linked flat and each
                          level's extracted wires, the partition's wires
-                         read for every copy
+                         read for every copy; ``shift`` a second time in
+                         the layout's timer (``flat_shift_gated``)
+``tmu-model-check``      the partition's views against flat timing, at     ``scripts/model_check.tcl``
+                         every port bus and into and out of each copy,
+                         within 10 ps in both modes
 =======================  ================================================  ==========================
 
 Each reads the routed top and prints PASS or FAIL, and each fails when it
 cannot read an input. The clock report and the channel check run in
-OpenROAD, the flat timing in OpenSTA (``sta``).
+OpenROAD, the flat timing in OpenSTA (``sta``), whose port budgets count
+from the reference register as the sign-off command's timer does. It
+gives the registers behind a clock gate whose test enable ``shift`` holds
+at 1 no rising clock, so ``shift`` runs again in the layout's timer, which
+clocks them; the model check runs both its sessions there (run 032).
 
 Results
 -------
@@ -614,5 +622,6 @@ is met with little to spare (+4.1 ps at FF in sign-off, +1.9 ps flat), on
 spine scan paths into ``u_core_port``'s output registers, which the ECO
 stage mends to 2 ps. The M7 pairs over the partitions of run 024 take the
 static drop from 2.14% to 0.76% and wait for a whole sign-off run. The
-partition's views differ from flat timing in the ``shift`` mode (see the
-integration notes).
+partition's views agree with flat timing within 0.6 ps in both modes
+once both are timed in the layout's timer (run 032; see the integration
+notes).

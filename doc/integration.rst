@@ -12,8 +12,10 @@ on a synthesis or layout run names its record in ``runs/``.
 
 The block is signed off at release 1.1 (commit e099d3d): both levels gave
 SIGNOFF PASS in its release run, run 030, ``make signoff`` from a clean
-checkout. The views below come from the routed top and the routed partition
-of that run, and the figures name the run that made them. What stays open
+checkout, and again in run 031 (a clean checkout of 5d9aebe, the same
+figures), whose release runs (``--release``) are recorded there. The views
+below come from the routed top and the routed partition of those runs, and
+the figures name the run that made them. What stays open
 is under `Open items`_.
 
 Hand-off views
@@ -76,7 +78,8 @@ is committed.
 at. The kit has one set of extraction rules, so ``tmu.spef`` serves SS, TT
 and FF alike, and so does the partition's SPEF. The timing models are
 written without the ports' driving cell and with ``scan_en`` free, so they
-hold the shift arcs as well as the functional ones.
+hold the shift arcs as well as the functional ones; views written with
+``scan_en`` held in either mode gave the same arcs (run 032).
 
 The abstract blocks every layer from M1 to M9 over the whole block, pins
 aside. Its supply pins hold the 74 M9 straps of each rail, which are the
@@ -91,7 +94,8 @@ session with exactly its abstract's pins, each mode's constraints read on
 ``tmu.v`` with the partition's slow view and ``tmu.spef`` with nothing
 unmatched, ``clk`` at the mode's period and ``scan_en`` fixed, and the GDS
 has ``tmu`` as its only top cell, four ``tmu_part`` copies and the
-abstract's extent. On the views of run 030 it gave (excerpt)::
+abstract's extent. On the views of run 030 it gave (excerpt), and on
+those of run 031, built at commit 5055dc7, the same lines::
 
   check tmu lef pins: 4906 signal pins against 4906 in the layout: pass
   check tmu lef pin places: 4906 pins on the layout's layer, edge and box: pass
@@ -105,8 +109,9 @@ abstract's extent. On the views of run 030 it gave (excerpt)::
   check gds extent: (0.000, -0.027) to (222.912, 252.747) um, the abstract's (0.000, -0.027) to (222.912, 252.747): pass
   PASS: abstracts, timing views and GDS agree with the layouts
 
-Its manifest names ``commit e099d3d, with changes``: the working copy's one
-change was ``runs/signoff.csv``, which the run's sign-off wrote.
+Run 030's manifest names ``commit e099d3d, with changes``: the working
+copy's one change was ``runs/signoff.csv``, which the run's sign-off wrote.
+Run 031's names ``commit 5055dc7``.
 
 With the abstract's pin ``core_rd_data[5]`` taken out, and in a second copy
 with ``core_wr_data[7]`` moved from M3 to M5, it failed as it should::
@@ -424,42 +429,45 @@ sessions count the port budgets from one register, the one that the views
 session takes as nearest the mean clock arrival: over both levels'
 registers the mean lies earlier (13 ps at FF in ``func``), which is a
 matter of the constraints' reference and not of the model, and the flat
-session prints its own reference beside the table. On the layout of run
-030:
+session prints its own reference beside the table.
+
+Both sessions run in the layout's timer. The open timer (``sta``) gives
+the registers behind a clock gate whose test enable the mode holds at 1
+no rising clock, so that in ``shift`` its flat session left 2,336 of a
+copy's 3,431 registers untimed while the views time them; on run 030 that
+read as a difference of up to 30.1 ps into the copies (run 032). If you
+time the views in a timer of your own in ``shift``, see that it clocks
+those registers. On the layouts of run 031 (the same figures as run 030),
+run 032:
 
 =====================================  ==========  ==========  ==========
 largest difference, flat less views    setup SS    hold SS     hold FF
 =====================================  ==========  ==========  ==========
-``func``, port buses                   0.6 ps      0.4 ps      -8.5 ps
-                                                               (``scan_out``)
+``func``, port buses                   0.6 ps      0.3 ps      -0.2 ps
 ``func``, spine registers              0.0 ps      0.0 ps      0.0 ps
-``func``, into a partition copy        0.0 ps      -0.1 ps     3.8 to 4.7 ps
-``func``, out of a partition copy      0.1 to      0.4 ps      -4.8 to -7.1 ps
-                                       0.5 ps
-``shift``, port buses                  0.4 ps      0.4 ps      -7.7 ps
-                                                               (``scan_out``)
-``shift``, into a partition copy       25.1 to     9.4 to      6.7 to 11.0 ps
-                                       30.1 ps     12.1 ps
-``shift``, out of a partition copy     0.0 to      0.4 ps      -4.8 ps
+``func``, into a partition copy        0.0 to      -0.1 ps     0.0 ps
                                        0.1 ps
+``func``, out of a partition copy      0.1 to      0.3 ps      0.0 to
+                                       0.2 ps                  0.1 ps
+``shift``, port buses                  0.6 ps      0.3 ps      -0.2 ps
+``shift``, into a partition copy       0.0 to      -0.1 ps     0.0 ps
+                                       0.1 ps
+``shift``, out of a partition copy     0.0 to      0.3 ps      0.0 to
+                                       0.2 ps                  0.1 ps
 =====================================  ==========  ==========  ==========
 
-``func`` passes. ``shift`` fails on paths into the copies, where the views
-read less slack than flat timing, by up to 30.1 ps on setup at 5.7 ns of
-slack and 12.1 ps on hold at SS; a chip run with the views is pessimistic
-there. The likely cause, not yet tried: the views are written without a
-mode, with ``scan_en`` free, so that an arc into a copy covers its scan
-paths with its functional ones. It is an open item.
+Both modes pass. The views' arcs do not depend on the mode: views
+written with ``scan_en`` held at 0 or at 1 gave the same arcs as the
+mode-free ones (run 032), so one set serves both modes. The layout's
+timer reads setup about 10 ps worse than the open timer on the same
+wires; the table compares the two sessions of one timer.
 
 Open items
 ----------
 
-Both levels sign off (run 030). These stand open, each in
-``signoff/pending`` with its run or as a gap of the hand-off itself.
+Both levels sign off (runs 030 and 031), and ``signoff/pending`` is
+empty. These stand open as limits or gaps of the hand-off itself.
 
-- The timing views differ from flat timing in ``shift`` by up to 30.1 ps
-  into the copies, the views pessimistic (``make tmu-model-check``, run
-  030); in ``func`` they agree within 8.5 ps.
 - Hold is met with little to spare: +4.1 ps at FF in the top's sign-off
   and +1.9 ps in flat ``func`` timing (run 030), on spine scan paths.
 - The static drop meets the top's 2.4% only with the bumps placed as
@@ -476,4 +484,4 @@ Both levels sign off (run 030). These stand open, each in
   model.
 - The top's views follow ``build/tmu/final.*``. A new layout of the top
   needs ``make handoff`` again. The views were built and checked on run
-  030's layouts.
+  030's layouts, and again on run 031's at commit 5055dc7.

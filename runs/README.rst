@@ -58,6 +58,10 @@ run                                    commit   stage reached          WNS (ps) 
 `030 <030-release-signoff.rst>`_       e099d3d  sign-off (PASS)        +33.8     0         +3.3                 0      3,086
 `030 <030-release-signoff.rst>`_       e099d3d  top sign-off (PASS)    +18.1               +4.1                 0      6,212
 `030 <030-release-signoff.rst>`_       e099d3d  flat timing, func      +21.0               +1.9
+`031 <031-release-verdicts.rst>`_      5d9aebe  sign-off (PASS)        +33.8     0         +3.3                 0      3,086
+`031 <031-release-verdicts.rst>`_      5d9aebe  top sign-off (PASS)    +18.1               +4.1                 0      6,212
+`031 <031-release-verdicts.rst>`_      5d9aebe  flat timing, func      +21.0               +1.9
+`032 <032-layout-timer-checks.rst>`_   5055dc7  flat timing, shift     +5564.3             +2.5
 =====================================  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 The synthesis figures are ideal-clock estimates of the synthesis tool, with
