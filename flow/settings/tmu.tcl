@@ -183,6 +183,14 @@ set clock_max_slew 80
 set setup_margin 10
 set hold_margin 5
 set input_hold_margin 5
+
+# Vt plan of the inputs' delay cells at the ECO (flow/tmu/eco.tcl): paths
+# from the func inputs are brought to this setup slack against the flat
+# run's reference at SS, which the flow's estimate read 4.2 ps better than
+# flat timing did (run 035), while hold at SS and FF against that reference
+# stays above the floor.
+set input_vt_setup_target 10
+set input_vt_hold_floor 5
 set slew_margin 30
 set cap_margin 20
 

@@ -64,7 +64,9 @@ proc report_clocked {name} {
 # the figures of flow/tmu/part_clock.tcl). Return how much later the
 # constraints' reference register (in words, as at_mean_arrival gives it) is
 # clocked than that mean, the most over both corners, in ps: in the func
-# mode and in both modes, as a list.
+# mode and in both modes, as a list. How much later the flat run's func
+# budgets start at SS than the constraints' own is left in
+# ::flat_setup_shift, in ps, for setup from the inputs.
 proc flat_reference_offset {words} {
   source $::env(PART_CLOCK)
   set at [lsearch -exact $words -reference_pin]
@@ -97,6 +99,9 @@ proc flat_reference_offset {words} {
       set offset [expr {max($offset, $at_reference - $mean)}]
       if {$mode eq "func"} {
         set func_offset [expr {max($func_offset, $at_reference - $mean)}]
+      }
+      if {$mode eq "func" && $corner eq "SS"} {
+        set ::flat_setup_shift [expr {$mean - $at_reference}]
       }
       puts [format "flat port reference (%s, %s): mean %.1f ps over %d registers (spine %.1f, partitions %.1f); %s at %.1f ps" \
         $mode $corner $mean $count $spine_mean $part_mean [get_full_name $reference] $at_reference]

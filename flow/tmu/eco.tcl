@@ -34,6 +34,10 @@ set eco_hold_repair 1
 # 5,948 nets to mend a dozen spine scan paths and one input (run 029).
 set eco_hold_margin 2
 
+# The Vt plan of the inputs' delay cells (swap_input_delay_cells) can be
+# switched off.
+set eco_input_vt 1
+
 # Nets of the violations that the route stage left. Run 019 left 34 at the
 # corners of the south band beside the copies.
 proc drc_nets {report} {
@@ -99,13 +103,127 @@ set flat_offset [lmap offset [flat_reference_offset $port_words] {expr {max(0.0,
 lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
 puts [format "ECO before: hold from the inputs against the flat reference (%.1f ps earlier in func, %.1f in either mode): SS %.2f ps, FF %.2f ps" \
   {*}$flat_offset $input_hold_ss $input_hold_ff]
+# Vt plan of the inputs' delay cells. A core input's hold at FF against the
+# flat run's reference takes three delay cells (146 ps at SS) into the north
+# port's data registers, and setup at SS at 937.5 ps then missed flat by
+# 7.0 ps with +19 ps of hold left at FF (run 035). The kit's SLVT delay cell
+# costs about 1.6 times at SS what it gives at FF, the RVT one 1.9 times:
+# HB3xp67 gives 23 ps at SS for 8.5 ps at FF. On each path from a func input
+# that lies under the setup target against the flat reference, delay cells
+# are swapped to SLVT, or to LVT where SLVT breaks the floor, the slowest
+# first, while hold at SS and FF against that reference stays above its
+# floor; a swap that breaks the floor is taken back. The flavours share their cell's outline and pins, so the
+# routed wires stay as they are. The swapped cells count against the SLVT
+# limit.
+proc slvt_twin {master} {
+  if {[regexp {^(HB[0-9]xp67_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+
+# The faster flavours to try for a delay cell, SLVT first. Where SLVT takes
+# hold under its floor, LVT gives two thirds of the gain at SS for about as
+# much hold at FF.
+proc faster_twins {master} {
+  if {[regexp {^(HB[0-9]xp67_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    return [expr {$vt eq "R" ? [list ${stem}SL ${stem}L] : [list ${stem}SL]}]
+  }
+  return {}
+}
+
+proc delay_cell_rank {master} {
+  regexp {^HB([0-9])xp67_ASAP7_75t_(R|L)$} $master -> size vt
+  expr {$size * 2 + ($vt eq "R")}
+}
+
+proc worst_slack_ps {paths} {
+  if {![llength $paths]} {
+    return 1e9
+  }
+  expr {[[lindex $paths 0] slack] * 1e12}
+}
+
+proc swap_input_delay_cells {flat_offset} {
+  lassign $flat_offset func_flat any_flat
+  set shift $::flat_setup_shift
+  set target $::input_vt_setup_target
+  set floor $::input_vt_hold_floor
+  set inputs [func_inputs]
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$::port_words -min [expr {-$func_flat}] $inputs
+  set ends [find_timing_paths -from $inputs -path_delay max -scene SS \
+    -slack_max [expr {$target + $shift}] -group_path_count 10000 -endpoint_path_count 1]
+  puts [format "ECO: Vt plan: %d ends from the func inputs under %.1f ps of setup against the flat reference (%.1f ps later at SS)" \
+    [llength $ends] $target $shift]
+  set swapped {}
+  set refused 0
+  set short 0
+  foreach path_end $ends {
+    set end_pin [$path_end pin]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {[slvt_twin $master] ne "" && [lsearch -exact [lmap c $cells {lindex $c 0}] [get_full_name $cell]] < 0} {
+        lappend cells [list [get_full_name $cell] $master [delay_cell_rank $master]]
+      }
+    }
+    set slack [expr {[worst_slack_ps [find_timing_paths -from $inputs -to $end_pin -path_delay max -scene SS]] - $shift}]
+    foreach entry [lsort -integer -decreasing -index 2 $cells] {
+      if {$slack >= $target} break
+      lassign $entry name master
+      set out [get_pins $name/Y]
+      foreach twin [faster_twins $master] {
+        replace_cell $name $twin
+        set hold [expr {min([worst_slack_ps [find_timing_paths -through $out -path_delay min -scene FF]], \
+          [worst_slack_ps [find_timing_paths -through $out -path_delay min -scene SS]])}]
+        if {$hold >= $floor} {
+          lappend swapped "$name $twin"
+          break
+        }
+        replace_cell $name $master
+        incr refused
+        if {$refused <= 10} {
+          puts [format "ECO: Vt plan: %s as %s would leave %.2f ps of hold" $name $twin $hold]
+        }
+      }
+      set slack [expr {[worst_slack_ps [find_timing_paths -from $inputs -to $end_pin -path_delay max -scene SS]] - $shift}]
+    }
+    if {$slack < $target} {
+      incr short
+      set hold_ff [expr {[worst_slack_ps [find_timing_paths -to $end_pin -path_delay min -scene FF]]}]
+      puts [format "ECO: Vt plan: %s stays at %.2f ps of setup, hold at FF %.2f ps, delay cells %s" \
+        [get_full_name $end_pin] $slack $hold_ff [lmap entry $cells {lindex $entry 1}]]
+    }
+  }
+  set worst_setup [expr {[worst_slack_ps [find_timing_paths -from $inputs -path_delay max -scene SS]] - $shift}]
+  set worst_hold_ff [worst_slack_ps [find_timing_paths -from $inputs -path_delay min -scene FF]]
+  set worst_hold_ss [worst_slack_ps [find_timing_paths -from $inputs -path_delay min -scene SS]]
+  set_input_delay {*}$::port_words -min 0 $inputs
+  set_case_analysis 0 [get_ports scan_en]
+  set counts [dict create]
+  foreach entry $swapped {
+    dict incr counts [lindex $entry 1]
+  }
+  puts [format "ECO: Vt plan: %d delay cells swapped (%s), %d swaps taken back for hold, %d ends still under the target: %s" \
+    [llength $swapped] $counts $refused $short [lrange $swapped 0 9]]
+  puts [format "ECO: Vt plan: from the func inputs against the flat reference, setup at SS %.2f ps, hold at SS %.2f ps and at FF %.2f ps" \
+    $worst_setup $worst_hold_ss $worst_hold_ff]
+  return $swapped
+}
+
 set hold_missed [expr {$eco_hold_repair && ($hold_ss < 0 || $hold_ff < 0 || $input_hold_ss < 0 || $input_hold_ff < 0)}]
 set mend [expr {$eco_repair && ($setup < 0 || $hold_missed || $electrical)}]
 if {!$eco_repair} {
   puts "ECO: timing repair is off"
 }
 if {!$mend && ![llength $left_nets]} {
-  puts "ECO: nothing to mend, the routed layout is saved as it is"
+  puts "ECO: nothing to mend by repair"
+  if {$eco_input_vt} {
+    swap_input_delay_cells $flat_offset
+  }
   save_stage 10_eco def verilog
   exit 0
 }
@@ -332,3 +450,11 @@ lassign [eco_state] setup hold_ss hold_ff electrical
 puts "ECO after: setup SS $setup ps, hold SS $hold_ss ps, hold FF $hold_ff ps, $electrical slew and load violations"
 lassign [flat_input_hold $flat_offset] input_hold_ss input_hold_ff
 puts [format "ECO after: hold from the inputs against the flat reference: SS %.2f ps, FF %.2f ps" $input_hold_ss $input_hold_ff]
+
+# The Vt plan of the inputs' delay cells on the extracted wires, which it
+# keeps: the layout is saved again with the swapped masters.
+if {$eco_input_vt} {
+  if {[llength [swap_input_delay_cells $flat_offset]]} {
+    save_stage 10_eco def verilog
+  }
+}
