@@ -37,21 +37,35 @@ step() {
   fi
 }
 
-# Run one sign-off step for each grade side by side, sharing the jobs, and
-# count each. Two runs of half the jobs use about the memory of one.
-grade_steps() {
+# Sign-off runs of one level, one a grade, side by side. They start in the
+# background, each with the given cores, and are counted when they are
+# waited for. Two runs of half the jobs use about the memory of one.
+# With SIGNOFF_RELEASE=1 each run applies the release bars.
+release_flag=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  release_flag=(--release)
+fi
+grade_pids=()
+start_grades() {
   local name="$1"
   local config="$2"
   local level="$3"
-  local share=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
-  local pids=()
+  local share="$4"
   local grade
+  grade_pids=()
+  mkdir -p build/signoff-all
   for grade in $grades; do
     step "$name-$grade" signoff run "$config" -D grade="$grade" -j "$share" \
-      --record --out "build/signoff/$level-$grade" > "build/signoff-all/$name-$grade.status" 2>&1 &
-    pids+=("$!")
+      "${release_flag[@]}" --record --out "build/signoff/$level-$grade" \
+      > "build/signoff-all/$name-$grade.status" 2>&1 &
+    grade_pids+=("$!")
   done
-  wait "${pids[@]}"
+}
+
+finish_grades() {
+  local name="$1"
+  local grade
+  wait "${grade_pids[@]}"
   for grade in $grades; do
     cat "build/signoff-all/$name-$grade.status"
     if grep -q ": passed in" "build/signoff-all/$name-$grade.status"; then
@@ -63,6 +77,8 @@ grade_steps() {
   done
 }
 
+half=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
+
 # Build the partition to GDS and its views, at the layout's grade
 step partition-layout make tmu_part-gds tmu_part-views THREADS="$part_threads"
 
@@ -70,9 +86,12 @@ step partition-layout make tmu_part-gds tmu_part-views THREADS="$part_threads"
 step partition-scan-shift make tmu_part-scan-shift THREADS="$jobs"
 step partition-targets make tmu_part-targets THREADS="$jobs"
 
-# Partition sign-off, one run a grade
-mkdir -p build/signoff-all
-grade_steps partition-signoff signoff/tmu_part.toml tmu_part
+# Partition sign-off, one run a grade. The runs go on beside the top's
+# layout and own checks, with fewer cores each, so that the two together
+# keep to the machine's cores; the top's sign-off waits for them, since
+# its levels check reads them.
+part_share=$(( jobs * 3 / 8 > 0 ? jobs * 3 / 8 : 1 ))
+start_grades partition-signoff signoff/tmu_part.toml tmu_part "$part_share"
 
 # Build the top to GDS
 step top-layout make tmu-gds THREADS="$top_threads"
@@ -84,9 +103,11 @@ step top-checks make tmu-checks THREADS="$jobs"
 step flat-timing make -k tmu-flat THREADS="$jobs"
 step model-check make tmu-model-check THREADS="$jobs"
 step fourstate make fourstate THREADS="$jobs"
+finish_grades partition-signoff
 
 # Top sign-off, one run a grade, each reading its grade's partition run
-grade_steps top-signoff signoff/tmu.toml tmu
+start_grades top-signoff signoff/tmu.toml tmu "$half"
+finish_grades top-signoff
 
 echo "signoff-all: failed steps: ${failures[*]:-none}"
 echo "signoff-all: $passed passed, $failed failed"
