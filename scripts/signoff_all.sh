@@ -38,45 +38,55 @@ step() {
 }
 
 # Sign-off runs of one level, one a grade, side by side. They start in the
-# background, each with the given cores, and are counted when they are
-# waited for. Two runs of half the jobs use about the memory of one.
-# With SIGNOFF_RELEASE=1 each run applies the release bars.
-release_flag=()
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  release_flag=(--release)
-fi
-grade_pids=()
+# background as a named group, each with the given cores, and are counted
+# when the group is waited for. Two runs of half the jobs use about the
+# memory of one. The runs record their figures; a run with the release
+# bars compares its figures with that record and may not write it, so it
+# runs after the recorded one, into a folder of its own.
+declare -A group_pids
 start_grades() {
-  local name="$1"
+  local group="$1"
   local config="$2"
   local level="$3"
   local share="$4"
+  shift 4
+  local options=("$@")
+  local out_suffix=""
+  local record=(--record)
+  if [ "${#options[@]}" -gt 0 ] && [ "${options[0]}" = --release ]; then
+    out_suffix="-release"
+    record=()
+  fi
   local grade
-  grade_pids=()
+  group_pids[$group]=""
   mkdir -p build/signoff-all
   for grade in $grades; do
-    step "$name-$grade" signoff run "$config" -D grade="$grade" -j "$share" \
-      "${release_flag[@]}" --record --out "build/signoff/$level-$grade" \
-      > "build/signoff-all/$name-$grade.status" 2>&1 &
-    grade_pids+=("$!")
+    step "$group-$grade" signoff run "$config" -D grade="$grade" -j "$share" \
+      "${options[@]}" "${record[@]}" --out "build/signoff/$level-$grade$out_suffix" \
+      > "build/signoff-all/$group-$grade.status" 2>&1 &
+    group_pids[$group]+=" $!"
   done
 }
 
 finish_grades() {
-  local name="$1"
+  local group="$1"
   local grade
-  wait "${grade_pids[@]}"
+  # shellcheck disable=SC2086
+  wait ${group_pids[$group]}
   for grade in $grades; do
-    cat "build/signoff-all/$name-$grade.status"
-    if grep -q ": passed in" "build/signoff-all/$name-$grade.status"; then
+    cat "build/signoff-all/$group-$grade.status"
+    if grep -q ": passed in" "build/signoff-all/$group-$grade.status"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))
-      failures+=("$name-$grade")
+      failures+=("$group-$grade")
     fi
   done
 }
 
+# With SIGNOFF_RELEASE=1 each level is also signed off with the release
+# bars (--release), after its recorded runs.
+release="${SIGNOFF_RELEASE:-0}"
 half=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
 
 # Build the partition to GDS and its views, at the layout's grade
@@ -105,9 +115,18 @@ step model-check make tmu-model-check THREADS="$jobs"
 step fourstate make fourstate THREADS="$jobs"
 finish_grades partition-signoff
 
-# Top sign-off, one run a grade, each reading its grade's partition run
+# Top sign-off, one run a grade, each reading its grade's partition run.
+# The partition's release runs go on beside them.
 start_grades top-signoff signoff/tmu.toml tmu "$half"
+if [ "$release" = 1 ]; then
+  start_grades partition-release signoff/tmu_part.toml tmu_part "$part_share" --release
+fi
 finish_grades top-signoff
+if [ "$release" = 1 ]; then
+  start_grades top-release signoff/tmu.toml tmu "$half" --release
+  finish_grades partition-release
+  finish_grades top-release
+fi
 
 echo "signoff-all: failed steps: ${failures[*]:-none}"
 echo "signoff-all: $passed passed, $failed failed"
