@@ -579,6 +579,29 @@ the inputs' hold by 3.9 ps at FF and the stage resized one cell and touched
 as sign-off counts it, and puts a buffer back at a port that lost its own in
 a repair.
 
+Last, on the extracted wires, the stage sets the Vt of the delay cells on
+the paths from the ``func`` inputs (``core_*``, ``acc_*``;
+``eco_input_vt 1``). Hold at FF against the flat run's reference puts three
+delay cells (146 ps at SS) between a core input and ``u_core_port``'s data
+registers, and at 937.5 ps those paths missed flat setup at SS by 7.0 ps
+with about 19 ps of hold left at FF (run 035). An SLVT delay cell costs
+about 1.6 times at SS what it gives at FF, an RVT one 1.9 times (HB3xp67:
+23 ps at SS for 8.5 ps at FF, from the kit's tables). For each end from a
+``func`` input under ``input_vt_setup_target`` (10 ps) of setup at SS
+against the flat reference (the constraints' own budgets moved by
+``::flat_setup_shift``, the flat mean's lead at SS), the stage swaps the
+path's delay cells, the slowest first, to SLVT, or to LVT where SLVT would
+take hold at SS or FF against that reference under
+``input_vt_hold_floor`` (5 ps), and takes a swap back that breaks the
+floor. The flavours share outline and pins, so no wire changes. The log
+names each end left under the target, with its hold and its cells. The
+flow's estimate of the flat reference read setup 4.2 ps better than flat
+timing did in run 035, which the 10 ps target covers. On run 035's layout
+the stage swapped 99 cells (42 SLVT and 48 LVT of HB3 and HB4, 9 smaller)
+and took 60 swaps back; flat ``func`` setup at 937.5 ps went from -6.96 to
++1.17 ps, the core inputs to +2.96 ps and more, with hold unchanged
+(``make tmu-flat``; the release run is in `Results`_).
+
 The final stage (``flow/tmu/final.tcl``) reads the ECO stage's database,
 writes ``final.def`` and ``final.v``, extracts the wires with the kit's
 rules into ``final.spef``, times them at both corners and reports the slew
@@ -640,6 +663,13 @@ from the register that the file names.
 
 Results
 -------
+
+Run 036, the release run of release 1.2 (``make signoff
+SIGNOFF_RELEASE=1`` from a clean clone of 13e2c27), laid out at 937.5 ps:
+the top's sign-off passes at 1.0 GHz with +65.8 ps of setup and at
+1.0667 GHz with +3.3 ps, hold +2.75 ps at FF at both; flat ``func``
+timing gives +63.7 ps and +1.2 ps, hold +3.0 ps at FF
+(``runs/036-input-vt-release.rst``). The table below is release 1.1's.
 
 Run 030, the release run of release 1.1: ``make signoff`` from a clean
 checkout of e099d3d, the top laid out with 8 threads on the partition of the
@@ -704,7 +734,10 @@ partition's views agree with flat timing within 0.6 ps in both modes
 once both are timed in the layout's timer (run 032; see the integration
 notes).
 
-At 937.5 ps the top is not yet closed. Run 033 took the partition through
-routing (+1.7 ps of setup) and the top to its repair stage, where the worst
-setup is -9.2 ps (TNS -93 ps), with the core inputs at -9.0 ps and ``rst_n``
-at -2.0 ps, and the outputs pass by over 20 ps.
+At 937.5 ps the top signs off (run 036, release 1.2): +3.3 ps of setup
+in sign-off and +1.2 ps in flat ``func`` timing, hold +2.75 ps at FF, with
+the ECO's Vt plan on the core inputs' delay cells. Run 033's classes led
+there: the top's repair stage first read -9.2 ps (TNS -93 ps), with the
+core inputs at -9.0 ps and ``rst_n`` at -2.0 ps. The setup margin at
+937.5 ps is a few ps at both levels, and the hold cells take 9.9% of the
+cell area against 10%.

@@ -13,13 +13,17 @@ on a synthesis or layout run names its record in ``runs/``.
 Release 1.2 has one layout, laid out at 937.5 ps and signed off at two speed
 grades, ``g1000`` (1.0 GHz) and ``g1067`` (1.0667 GHz). Parts are binned at
 test, so you take the same views for either grade and choose the grade's
-constraints (see `Speed grades`_). The RTL is that of release 1.1. Run 035
-is ``make signoff`` from a clean clone of commit 0ef9c54. Both levels give
-SIGNOFF PASS at both grades in it, the partition with 28 checks and the top
-with 29. Flat ``func`` timing at ``g1067`` misses setup by 7.0 ps, as `Open
-items`_ describes, so release 1.2 is not yet declared. The views below come
-from the routed top and the routed partition of run 035, and every figure
-names the run that made it.
+constraints (see `Speed grades`_). The RTL is that of release 1.1.
+Release 1.2 is commit 13e2c27. Run 036 is ``make signoff
+SIGNOFF_RELEASE=1`` from a clean clone of it: both levels give SIGNOFF
+PASS at both grades, the partition with 28 checks and the top with 29, and
+again with the release bars, and the project's own checks pass, flat
+``func`` timing at both grades among them. The views below come from ``make
+handoff`` on run 036's build, and every figure names the run that made it.
+Run 036's layouts are run 035's but for the Vt of 99 delay cells on the
+top's core input paths (same places and wires), so the figures of run 035
+that depend only on places, wires and the clock tree (insertion, tap
+arrivals, the bumps' feed points) hold for run 036.
 
 Release 1.1 (commit e099d3d) was signed off at 1.0 GHz alone, in runs 030
 and 031.
@@ -44,7 +48,7 @@ is committed.
    * - ``top/tmu.gds``
      - merged layout: the top's cells and wires, the four copies of the
        partition's own layout and the SRAMs
-     - ``make tmu-gds`` (``flow/tmu/stream.py``), run 035
+     - ``make tmu-gds`` (``flow/tmu/stream.py``), run 036
    * - ``top/tmu.lef``
      - abstract: 4,906 signal pins, VDD and VSS on M9 and M8, M1 to M9
        blocked
@@ -61,21 +65,21 @@ is committed.
      - ``flow/tmu/handoff_abstract.tcl``
    * - ``top/tmu.spef``
      - extracted wires of the top, for every corner
-     - ``make tmu-final`` (``flow/tmu/final.tcl``), run 035
+     - ``make tmu-final`` (``flow/tmu/final.tcl``), run 036
    * - ``top/tmu_func_g1000.sdc``, ``tmu_func_g1067.sdc``,
        ``tmu_shift.sdc``
      - constraints of each mode and grade in plain SDC, which read no other
        file, with every port budget referred to one register's clock pin
-     - ``flow/tmu/handoff_constraints.tcl``, run 035
+     - ``flow/tmu/handoff_constraints.tcl``, run 036
    * - ``tmu_part/tmu_part.lef``, ``tmu_part_SS.lib``, ``_TT.lib``,
        ``_FF.lib``
      - the partition's abstract and timing models, as the top's run reads
        them
-     - ``make tmu_part-views`` (``flow/tmu_part/views.tcl``), run 035
+     - ``make tmu_part-views`` (``flow/tmu_part/views.tcl``), run 036
    * - ``tmu_part/tmu_part.v``, ``tmu_part.spef``
      - the partition's routed netlist and extracted wires, read once for
        each copy in flat timing
-     - ``make tmu_part-route``, run 035
+     - ``make tmu_part-route``, run 036
    * - ``htree/htree.def``, ``htree.log``
      - the H-tree alone on the placed top (see the `top layout guide
        <flow_top.rst>`_, Clock tree)
@@ -98,7 +102,7 @@ each corner times the budgets from that register's own arrival. Insertion
 differs by about 100 ps between SS and FF, and one stated latency would
 be wrong by that much at the other corner. On release 1.1's layout the
 ``func`` reference was ``u_core_port.wr_op_pred_q[70]``. On run 035's
-layout both ``func`` files name
+and run 036's layouts both ``func`` files name
 ``u_core_port.gen_group[0].rotated_q[153]$_DFF_P_/CLK``, which lies
 within 0.1 ps of the mean at SS, TT and FF. In ``shift`` the open timer
 gives no rising clock to the registers behind a clock gate whose test
@@ -149,13 +153,13 @@ Run 030's manifest names ``commit e099d3d, with changes``: the working
 copy's one change was ``runs/signoff.csv``, which the run's sign-off wrote.
 Run 031's names ``commit 5055dc7``.
 
-On run 035's layout the SDC checks gave (excerpt)::
+On run 036's layout (commit 13e2c27) the SDC checks gave (excerpt)::
 
   check sdc tmu_func_g1000.sdc text: sources no file; mode func, grade g1000, 1000.0 ps stated: pass
   check: reference u_core_port.gen_group[0].rotated_q[153]$_DFF_P_/CLK found, register clock pin
-  check sdc tmu_func_g1000.sdc: 0 constraints or references match nothing, clk at 1000.0 ps (want 1000.0), scan_en at 0 (setup 60.4 ps, hold 13.8 ps at SS on the netlist and views): pass
+  check sdc tmu_func_g1000.sdc: 0 constraints or references match nothing, clk at 1000.0 ps (want 1000.0), scan_en at 0 (setup 68.6 ps, hold 13.8 ps at SS on the netlist and views): pass
   check sdc tmu_func_g1067.sdc text: sources no file; mode func, grade g1067, 937.5 ps stated: pass
-  check sdc tmu_func_g1067.sdc: 0 constraints or references match nothing, clk at 937.5 ps (want 937.5), scan_en at 0 (setup -2.1 ps, hold 13.8 ps at SS on the netlist and views): pass
+  check sdc tmu_func_g1067.sdc: 0 constraints or references match nothing, clk at 937.5 ps (want 937.5), scan_en at 0 (setup 6.1 ps, hold 13.8 ps at SS on the netlist and views): pass
   check sdc tmu_shift.sdc text: sources no file; mode shift, grade every grade (g1000, g1067), 10000.0 ps stated: pass
   check: reference u_front_end.cmd_rd_pred[1]$_DFF_P_/CLK found, register clock pin
   check sdc tmu_shift.sdc: 0 constraints or references match nothing, clk at 10000.0 ps (want 10000.0), scan_en at 1 (setup 5716.1 ps, hold 35.2 ps at SS on the netlist and views): pass
@@ -328,7 +332,7 @@ ports meet the 157.5 ps at ``g1067`` (run 033). A ring link between two
 copies gets what the two copies leave, 130 ps at ``g1000`` and 192.5 ps at
 ``g1067``.
 
-Run 035 timed the one layout at both grades. Flat timing is the project's
+Run 036 timed the one layout at both grades. Flat timing is the project's
 own run in the open timer, with both levels' netlists and extracted wires.
 The ``shift`` mode runs at one period at both grades, so its figures serve
 both. Its flat run is repeated in the layout's timer, which also clocks the
@@ -337,28 +341,31 @@ registers behind a clock gate whose test enable the mode holds at 1.
 ========================================  =======================  =======================  =====
 check                                     ``g1000``                ``g1067``                run
 ========================================  =======================  =======================  =====
-partition sign-off                        SIGNOFF PASS, 28 checks  SIGNOFF PASS, 28 checks  035
-partition setup at SS                     +62.6 ps                 +0.1 ps                  035
-partition hold at FF                      +4.4 ps                  +4.4 ps                  035
-top sign-off                              SIGNOFF PASS, 29 checks  SIGNOFF PASS, 29 checks  035
-top setup at SS                           +64.2 ps                 +1.7 ps                  035
-top hold at FF                            +2.8 ps                  +2.8 ps                  035
-flat ``func`` setup at SS                 +55.5 ps                 -7.0 ps, fails           035
-flat ``func`` hold at SS                  +13.8 ps                 +13.8 ps                 035
-flat ``func`` hold at FF                  +3.0 ps                  +3.0 ps                  035
-flat ``shift`` setup at SS                +5,705.6 ps              +5,705.6 ps              035
-flat ``shift`` hold at SS                 +37.8 ps                 +37.8 ps                 035
-flat ``shift`` hold at FF                 +6.2 ps                  +6.2 ps                  035
-flat ``shift`` hold at SS, layout's       +13.9 ps                 +13.9 ps                 035
+partition sign-off                        SIGNOFF PASS, 28 checks  SIGNOFF PASS, 28 checks  036
+partition release bars                    SIGNOFF PASS, 29 checks  SIGNOFF PASS, 29 checks  036
+partition setup at SS                     +62.6 ps                 +0.1 ps                  036
+partition hold at FF                      +4.4 ps                  +4.4 ps                  036
+top sign-off                              SIGNOFF PASS, 29 checks  SIGNOFF PASS, 29 checks  036
+top release bars                          SIGNOFF PASS, 30 checks  SIGNOFF PASS, 30 checks  036
+top setup at SS                           +65.8 ps                 +3.3 ps                  036
+top hold at FF                            +2.75 ps                 +2.75 ps                 036
+flat ``func`` setup at SS                 +63.7 ps                 +1.2 ps                  036
+flat ``func`` hold at SS                  +13.8 ps                 +13.8 ps                 036
+flat ``func`` hold at FF                  +3.0 ps                  +3.0 ps                  036
+flat ``shift`` setup at SS                +5,705.6 ps              +5,705.6 ps              036
+flat ``shift`` hold at SS                 +37.8 ps                 +37.8 ps                 036
+flat ``shift`` hold at FF                 +6.2 ps                  +6.2 ps                  036
+flat ``shift`` hold at SS, layout's       +13.9 ps                 +13.9 ps                 036
 timer
-flat ``shift`` hold at FF, layout's       +3.1 ps                  +3.1 ps                  035
+flat ``shift`` hold at FF, layout's       +3.1 ps                  +3.1 ps                  036
 timer
 ========================================  =======================  =======================  =====
 
 The north port's output registers are SLVT cells, which the faster grade
-needs, and SLVT makes up 10.9% of the top's cells against the limit of 32%.
+needs, as do 42 of the delay cells on the core inputs' paths (48 more are
+LVT), and SLVT makes up 11.0% of the top's cells against the limit of 32%.
 Hold cells take 9.9% of the top's cell area against 10%, and the widest
-channel is 8.64 um against 12 um (run 035).
+channel is 8.64 um against 12 um (run 036).
 
 The flat run counts the port budgets from the register nearest the mean
 clock arrival over both levels' registers. At ``g1067`` that is the clock
@@ -509,9 +516,9 @@ The static drop may reach 3% of the 0.7 V supply on each rail, shared as
 ==========================  =================  =================  ======  ================
 level and rail              ``g1000``          ``g1067``          limit   run
 ==========================  =================  =================  ======  ================
-partition, the worse rail   0.413%             0.440%             0.6%    035, sign-off
+partition, the worse rail   0.413%             0.440%             0.6%    036, sign-off
 top, VDD                    2.142%             2.283%             2.4%    035, sign-off
-top, VSS                    2.144%             2.285%             2.4%    035, sign-off
+top, VSS                    2.144%             2.285%             2.4%    036, sign-off
 both levels, the worse      2.56%              2.73%              3%      sum of the above
 rail
 ==========================  =================  =================  ======  ================
@@ -550,9 +557,9 @@ on the bank's typical-only model and are estimates.
 ================================  ============  ============  =====================================
 part                              ``g1000``     ``g1067``     run
 ================================  ============  ============  =====================================
-one partition                     59.1 mW       63.0 mW       035 (``runs/signoff.csv``)
-of which its four banks           46.4 mW       49.4 mW       035 (``build/signoff/tmu_part-GRADE/report.json``)
-block, top and four partitions    271.1 mW      288.9 mW      035 (``runs/signoff.csv``)
+one partition                     59.1 mW       63.0 mW       036 (``runs/signoff.csv``)
+of which its four banks           46.4 mW       49.4 mW       036 (``build/signoff/tmu_part-GRADE/report.json``)
+block, top and four partitions    271.1 mW      288.9 mW      036 (``runs/signoff.csv``)
 ================================  ============  ============  =====================================
 
 The banks draw 11.6 mW each at ``g1000`` and 12.35 mW at ``g1067``, against
@@ -602,7 +609,7 @@ the views in a timer of your own in ``shift``, see that it clocks those
 registers.
 
 =====================  ==============
-check                  run 035
+check                  run 036
 =====================  ==============
 ``func``, ``g1000``    PASS
 ``func``, ``g1067``    PASS
@@ -617,7 +624,7 @@ the 0.1 ps that the tables print. The largest difference is 0.3 ps, on
 
 =====================================  ==========  ==========  ==========
 largest difference, flat less views,   setup SS    hold SS     hold FF
-``func`` at either grade (run 035)
+``func`` at either grade (run 036)
 =====================================  ==========  ==========  ==========
 port buses                             0.3 ps      0.2 ps      0.2 ps
 spine registers                        0.0 ps      0.0 ps      0.0 ps
@@ -638,18 +645,14 @@ Open items
 These stand open at release 1.2, as misses, limits or gaps of the
 hand-off.
 
-- Flat ``func`` timing at ``g1067`` misses setup at SS by 7.0 ps (run 035),
-  on ``core_wr_data[266]`` into ``u_core_port.gen_group[1].data_q[10]``.
-  The port input passes three delay cells that take 146 ps at SS, which the
-  hold repair put in because hold at FF needs them. A delay cell costs about
-  2.5 times at SS what it gives at FF (run 033). At ``g1000`` flat setup
-  passes with +55.5 ps.
-- Hold is met with little to spare at FF: +2.8 ps in the top's sign-off,
+- Setup at ``g1067`` is met with little to spare (run 036): +0.1 ps in
+  the partition, +3.3 ps in the top's sign-off and +1.2 ps in flat
+  ``func`` timing, on a scan input; the core inputs have +2.96 ps flat.
+- Hold is met with little to spare at FF: +2.75 ps in the top's sign-off,
   +4.4 ps in the partition's, +3.0 ps in flat ``func`` timing and +3.1 ps in flat ``shift``
-  timing in the layout's timer (run 035).
+  timing in the layout's timer (run 036).
 - Hold cells take 9.9% of the top's cell area against the 10% limit
-  (run 035), so a later hold repair at the top has almost no room.
-- The partition passes setup at ``g1067`` by +0.1 ps (run 035).
+  (run 036), so a later hold repair at the top has almost no room.
 - The static drop meets the top's 2.4% only with the bumps placed as stated
   above, and both levels together reach 2.73% of the 3% at ``g1067``
   (run 035). On run 021's layout the grid moved by 10 to 20 um read
@@ -662,4 +665,4 @@ hand-off.
 - The top's views follow ``build/tmu/final.*``. A new layout of the top
   needs ``make handoff`` again. Release 1.1's views were built and checked
   on run 030's layouts, and again on run 031's at commit 5055dc7. Release
-  1.2's come from run 035's layouts.
+  1.2's come from run 036's layouts (``make handoff`` at commit 13e2c27).

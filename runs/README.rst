@@ -74,6 +74,12 @@ run                                    commit   stage reached          WNS (ps) 
 `035 <035-two-grades-signoff.rst>`_    0ef9c54  top g1067 (PASS)       +1.7                +2.8                 0      6,102
 `035 <035-two-grades-signoff.rst>`_    0ef9c54  flat func g1000        +55.5               +3.0
 `035 <035-two-grades-signoff.rst>`_    0ef9c54  flat func g1067        -7.0                +3.0
+`036 <036-input-vt-release.rst>`_      13e2c27  sign-off g1000 (PASS)  +62.6     0         +4.4                 0      3,117
+`036 <036-input-vt-release.rst>`_      13e2c27  sign-off g1067 (PASS)  +0.1      0         +4.4                 0      3,117
+`036 <036-input-vt-release.rst>`_      13e2c27  top g1000 (PASS)       +65.8               +2.8                 0      6,102
+`036 <036-input-vt-release.rst>`_      13e2c27  top g1067 (PASS)       +3.3                +2.8                 0      6,102
+`036 <036-input-vt-release.rst>`_      13e2c27  flat func g1000        +63.7               +3.0
+`036 <036-input-vt-release.rst>`_      13e2c27  flat func g1067        +1.2                +3.0
 =====================================  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 The synthesis figures are ideal-clock estimates of the synthesis tool, with

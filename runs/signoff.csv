@@ -26,8 +26,8 @@ tmu-g1000,excepted_endpoints,0
 tmu-g1000,exceptions,2
 tmu-g1000,hold_slack_ns,0.00275
 tmu-g1000,period_ns,1
-tmu-g1000,power_mw,271.089
-tmu-g1000,setup_slack_ns,0.064219
+tmu-g1000,power_mw,271.09
+tmu-g1000,setup_slack_ns,0.065799
 tmu-g1000,synth_cells,18091
 tmu-g1000,timed_endpoints,37412
 tmu-g1000,wire_length_um,1.26159e+06
@@ -43,7 +43,7 @@ tmu-g1067,exceptions,2
 tmu-g1067,hold_slack_ns,0.00275
 tmu-g1067,period_ns,0.9375
 tmu-g1067,power_mw,288.918
-tmu-g1067,setup_slack_ns,0.001719
+tmu-g1067,setup_slack_ns,0.003299
 tmu-g1067,synth_cells,18091
 tmu-g1067,timed_endpoints,37412
 tmu-g1067,wire_length_um,1.26159e+06
