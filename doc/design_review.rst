@@ -108,8 +108,9 @@ planned does not exist yet.
    * - Accumulate requests still in flight when ``acc_active`` falls could
        meet a move on an even bank edge.
      - lesser
-     - Moves take even edges again only from the first one that no granted
-       request can use.
+     - Moves take even edges again from the accepts two cycles after the
+       fall (interface, Ready), so the even edge after the last grant can
+       stay unused.
      - ``+test=accumulate``, accumulation switched on and off in
        back-to-back moves
    * - ``STAGE_DEPTH`` moves a partition by only about 1,200 cells, so it
@@ -170,10 +171,11 @@ planned does not exist yet.
        failed setup by 67.2 ps and the south ones by 59.1 ps, and SLVT cells
        in the repair left -15.6 ps.
      - serious
-     - The registered reset clears both (7c0eaed). Reads accepted in R-8 or
-       earlier now deliver, the last possibly in R+1, accumulate read data
-       due in R+2 or later is zero, and an accumulate request in the cycle
-       after a reset cycle is ignored.
+     - The registered reset clears both (7c0eaed). With R the first cycle of
+       a reset, reads accepted in R-8 or earlier now deliver, the last
+       possibly in R+1, accumulate read data due in R+2 or later is zero,
+       and an accumulate request in the cycle after a reset cycle is
+       ignored.
      - Run 007 (4c04b50 on RTL 7c0eaed), +66.7 ps in the functional mode
        with the worst ``rst_n`` path at +79.2 ps; ``+test=reset`` against
        the model; the spine's sequencing unit test

@@ -201,7 +201,7 @@ The pins are spread evenly over the slots in this order, west to east:
   ``core_rd_data`` bit of the same number and the predicates likewise; the
   read operation channel, ``rst_n`` and the write operation channel; then
   groups 2 and 1. ``clk`` takes the M7 slot nearest the die's centre line
-  (x = 101.136 um) and ``rst_n`` sits beside it.
+  (x = 111.44 um) and ``rst_n`` sits beside it.
 - south (2,242 pins): the accumulate data, masks, rows and valids of
   partitions 0 and 3, ``acc_active`` and ``acc_slot``, then partitions 2
   and 1.
@@ -245,21 +245,20 @@ as in the partition.
 Placement
 ---------
 
-Global placement keeps three groups in regions across the spine. The core
-interface's 2,387 port registers, those that its inputs reach and those that
-drive its outputs through buffers alone, stand in a strip of their own along
-the north edge (``north_port_band``), filled to 40%
-(``port_register_utilization``), which made it 21.9 um deep in run 033.
-Anywhere in the north band, the output registers had lain a median 63 um
-from their pins, behind three repeaters (run 033). The north band lies below
-the strip and holds the other registers of ``u_core_port`` and
-``u_front_end`` with the logic in front of them (the coarse rotators and the
-decode). The south band holds ``u_acc_port`` and its logic, 3,337 cells of
-920 um2, and is 31.86 um deep. The bands are filled to 30% only, because
-each coarse rotator draws every output bit from four groups spread across
-the spine's width. At 50% the north band ran out of horizontal tracks (run
-008), and at 35% the detailed router still left over 2,000 violations in the
-rotator (run 014). Global placement aims at a density of 0.45. Logic in
+Global placement keeps two groups in regions across the spine. The north
+band, along the north edge, holds the registers of ``u_core_port`` and
+``u_front_end``, the core interface's 2,387 port registers among them, with
+the logic in front of them (the coarse rotators and the decode). No strip of
+port registers is made unless ``port_register_strip`` names one: with
+``outputs``, ``inputs`` or both, those port registers stand in a strip of
+their own along the north edge (``north_port_band``), filled to
+``port_register_utilization``, and the north band lies below it. The flow
+leaves it empty. The south band holds ``u_acc_port`` and its logic, 3,337
+cells of 920 um2, and is 31.86 um deep. The bands are filled to 30% only,
+because each coarse rotator draws every output bit from four groups spread
+across the spine's width. At 50% the north band ran out of horizontal tracks
+(run 008), and at 35% the detailed router still left over 2,000 violations
+in the rotator (run 014). Global placement aims at a density of 0.45. Logic in
 front of registers at both ends stays free. The partitions and their
 keep-outs of 1.08 um at the sides and 0.54 um at top and bottom cut the
 rows, so spine cells go into the spine and the channel only.
@@ -269,7 +268,7 @@ endpoint other than the 80 ``scan_out`` ports that the partitions drive
 without an arc until their chains are stitched, on a partition that is not
 fixed, and on an open supply pin.
 
-The detailed stage first releases the strip and the bands, which would
+The detailed stage first releases the bands, which would
 otherwise keep the port buffers away from their pins, then buffers the
 ports, repairs slew, capacitance and fanout, repairs setup and legalizes. It
 reports the spine's cells and how far the port registers lie from their

@@ -435,28 +435,32 @@ Reset
 -----
 
 ``rst_n`` has no synchronizer inside the block. Drive it from a register on
-``clk``. Let R be any cycle with ``rst_n`` low and H the first cycle with
-``rst_n`` high after it.
+``clk``. Let R be the first cycle of a reset (``rst_n`` low after a cycle
+with ``rst_n`` high) and H the first cycle with ``rst_n`` high after it.
 
 ========================================  ==================================================
 item                                      behaviour
 ========================================  ==================================================
 kind                                      synchronous, active low, sampled at every edge of
                                           ``clk``
-length                                    any, one cycle included
+length                                    any, one cycle included; after power-up or a scan
+                                          shift, hold ``rst_n`` low for at least two cycles;
+                                          the outputs are defined from R+2 of that reset
 writes accepted in R-3 or earlier         written
 writes accepted in R-2 and R-1            dropped
 reads accepted in R-8 or earlier          delivered, the last in R+1
 reads accepted in R-7 to R-1              never delivered
 accumulate requests in R-1 or earlier     reach the banks
 accumulate read data due in R+2 or later  zero
-accumulate requests in R and R+1          ignored
+accumulate requests in R to H             ignored
 ``core_rd_valid``                         low from R+2 until the first delivery of an
                                           operation accepted after the reset
 rounding and saturation modes             back to 0
 tile array                                not cleared
-``core_*_ready``, ``acc_slot``            rise in H+4 at the earliest, so no port accepts a
-                                          transfer before H+4
+``core_*_ready``, ``acc_slot``            in the first cycle with ``rst_n`` low, may still
+                                          be high by the Ready rule, but nothing is
+                                          accepted; from the next cycle low until H+4, so
+                                          no port accepts a transfer before H+4
 ========================================  ==================================================
 
 The interface document (Reset, Ready) gives the exact rules.

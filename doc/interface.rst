@@ -56,8 +56,9 @@ accepted in the same cycle.
 
 An operation is one beat. It reads or writes one slice of the array, or 16
 elements of a vertical slice, and it moves at most one vector. A move of
-several slices or vectors is a group of beats, issued in beat order on its
-channel.
+several slices or vectors is a group of beats. Staged read groups keep the
+rules of `Staging`_. Every other beat is an operation of its own and may be
+issued alone or in any order.
 
 Operation word
 ~~~~~~~~~~~~~~
@@ -116,8 +117,8 @@ Kinds and beats
 ``esize`` is always the size of the tile's elements. In the table, ``e`` is
 that size, ``k`` is the factor (2 or 4), ``v`` is ``beat`` and ``t`` is
 ``beat``. Every operation outside the allowed sizes and ranges (``tile``,
-``index``, ``beat``) is a no-op: it is accepted, touches no bank, and
-delivers no data. Reserved kinds are no-ops too.
+``index``, ``beat``) is a no-op: it is accepted, touches no bank or staging
+entry, and delivers no data. Reserved kinds are no-ops too.
 
 Reads (tile to vector):
 
@@ -223,6 +224,10 @@ in cycle A exactly when
 - ``acc_active`` was low in cycle A-2, or the operation's bank edge A+5 is
   odd.
 
+In the first cycle with ``rst_n`` low, ready and ``acc_slot`` may still be
+high by this rule, but nothing is accepted; from the next cycle they are low
+until H+4.
+
 Accumulate port
 ---------------
 
@@ -260,7 +265,8 @@ as ready, so moves run at one slice every two cycles each way.
 When ``acc_active`` rises, moves stop taking even edges two cycles later,
 and ``acc_slot`` starts at the first even edge that no move can hold. When
 it falls, ``acc_slot`` stops two cycles later, and moves take even edges
-again from the first one that no granted request can use.
+again from the accepts two cycles later (see `Ready`_), so the even edge
+after the last grant can stay unused.
 
 An accumulate access and a move never share a bank edge. Between the two,
 the order is that of their bank edges.
@@ -268,7 +274,8 @@ the order is that of their bank edges.
 Reset
 -----
 
-Let R be a cycle with ``rst_n`` low.
+Let R be the first cycle of a reset (``rst_n`` low after a cycle with
+``rst_n`` high).
 
 - Writes accepted in cycle R-3 or earlier are written; those accepted in
   R-2 and R-1 are dropped.
@@ -282,8 +289,10 @@ Let R be a cycle with ``rst_n`` low.
 - Ready and ``acc_slot`` behave as in `Ready`_. The modes return to 0. The
   tile array is not cleared.
 
-This holds for a reset of any length, one cycle included. No port accepts
-a transfer while the logic behind it is in reset.
+This holds for a reset of any length, one cycle included. After power-up or
+a scan shift, hold ``rst_n`` low for at least two cycles; the outputs are
+defined from R+2 of that reset. No port accepts a transfer while the logic
+behind it is in reset.
 
 Top ports
 ---------

@@ -183,9 +183,10 @@ and when the ports reopen (cycle H+4) are in the interface document (Reset).
 The tile array is not cleared. The core read and accumulate read output
 registers are cleared from the registered reset, because the ``rst_n`` pin
 arrives 650 ps into the cycle and cannot reach their 2,048 clears in time
-(run 007, fixed in 7c0eaed). A read accepted in cycle R-8 or earlier, for a
-cycle R with ``rst_n`` low, therefore still delivers, the last of them
-possibly in R+1, and accumulate read data due in R+2 or later is zero.
+(run 007, fixed in 7c0eaed). Let R be the first cycle of a reset (``rst_n``
+low after a cycle with ``rst_n`` high). A read accepted in cycle R-8 or
+earlier therefore still delivers, the last of them possibly in R+1, and
+accumulate read data due in R+2 or later is zero.
 
 Cells and area
 --------------
@@ -450,9 +451,10 @@ Within a partition (R0) the SRAMs stand along the west and north edges with
 their pins toward the logic, and the staging entries and converters sit
 between the SRAMs and the spine edge. Within the spine, global placement
 keeps the core port registers, the front end and the coarse rotators in a
-band at the north end, 61.83 um deep, and the accumulate port in a band at
-the south end, 27.54 um deep. The bands are filled to 35% only, because at
-50% the north band ran out of horizontal tracks (run 008, 663f44f).
+band at the north end, about 100 um deep (run 033), and the accumulate port
+in a band at the south end, 31.86 um deep (top layout guide, Placement). The
+bands are filled to 30% only, because at 50% the north band ran out of
+horizontal tracks (run 008, 663f44f).
 
 Timing budgets
 --------------
@@ -565,8 +567,8 @@ Clock
 -----
 
 The clock is a scripted H-tree on M6 and M7, with M7 used only over the
-partitions. ``clk`` enters on the north edge at x = 101.136 um, in the M7 pin
-slot nearest the die's centre line (run 006, 4c04b50). The tree drops from the
+partitions. ``clk`` enters on the north edge at x = 111.44 um, in the M7 pin
+slot nearest the die's centre line (run 035). The tree drops from the
 pin straight to an M6 bar at the spine's north end, which takes it to both
 spine edges. M7 legs run down over the north partitions' strips next to the
 spine to the centre channel, and M6 bars in the channel reach the five taps:
@@ -587,12 +589,13 @@ OCV between branches             35
 flat skew                        100               100
 ===============================  ================  ==================
 
-The path from the pin to a partition tap is about 200 um: 49 um of bar to the
-spine's edge, 125 um of leg down to the middle of the channel and 26 um of bar
-to the partition's ``clk`` pin. With its root and tap drivers it takes an
-estimated 190 ps at SS, within the 250 ps given to the H-tree. The flat skew
-budget is the tap spread, plus the arrival window below a tap, plus the 5%
-derate difference on the part of two paths that shares no tree.
+The path from the pin to a partition tap is about 200 um: 51 um of bar to the
+spine's edge, 126 um of leg down to the middle of the channel and 28 um of bar
+to the partition's ``clk`` pin (the H-tree plan in the top layout guide). With
+its root and tap drivers it takes an estimated 190 ps at SS, within the 250 ps
+given to the H-tree. The flat skew budget is the tap spread, plus the arrival
+window below a tap, plus the 5% derate difference on the part of two paths
+that shares no tree.
 
 The flat skew target applies between registers: flops and bank clock pins
 that a timing path joins. A clock gate's enable check is left out of that

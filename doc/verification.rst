@@ -35,8 +35,8 @@ Testbench
 ---------
 
 The bench drives every input half a cycle after the rising edge and samples
-every output half a cycle before the next one. In every cycle from the second
-cycle of the first reset on, it compares all outputs with the model:
+every output half a cycle before the next one. In every cycle from R+2 of the
+first reset (interface, Reset) on, it compares all outputs with the model:
 ``core_rd_op_ready``, ``core_wr_op_ready``, ``acc_slot``, ``core_rd_valid``,
 ``core_rd_data`` (zero when not valid) and ``acc_rd_data`` (zero for a
 partition without a return). ``scan_en`` and ``scan_in`` are held at 0 and
@@ -174,29 +174,11 @@ on commit 5b54b9c, and the ten runs were repeated with Verilator on the same
 commit with the state of the RTL started at random (``--x-initial unique``
 and ``+verilator+rand+reset+2``, three seeds each), all passing.
 
-Readings of the specification
------------------------------
-
-Where the interface document leaves a case open, the bench takes the reading
-below and keeps its stimulus inside it.
-
-- ``ready`` and ``acc_slot`` come from registers, so in the first cycle with
-  ``rst_n`` low they still follow the rule of the previous reset. The model
-  checks them there by that rule, and a handshake in that cycle does not
-  count.
-- The beats of a widening read and of every write kind are independent
-  operations, so random traffic issues them in any order. Staged read groups
-  are always issued in beat order.
-- A no-op of a staged kind could touch a staging entry, so the bench gives
-  it an entry that no open group uses.
-- A narrowing write has no rule on the rows of its beats, since it is not
-  staged.
-- The first cycle with ``rst_n`` low at the start of a run may show a
-  delivery of an operation from before it, so the bench judges outputs from
-  the second cycle of that reset.
-
 What has not been run
 ---------------------
+
+The bench gives a no-op of a staged kind an entry that no open group uses,
+so no run shows that a no-op leaves an open group's staging entry alone.
 
 The gate-level runs of the sign-off tool need the partition's hand-off
 views, which did not exist when the bench was written, so the bench has run

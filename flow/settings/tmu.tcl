@@ -49,9 +49,9 @@ set north_modules {u_core_port u_front_end}
 set south_modules {u_acc_port}
 set band_utilization 0.30
 
-# The registers on the core interface's ports stand in a strip of their own
-# along the north edge. Anywhere in the band, the output registers lay a
-# median 63 um from their pins, behind three repeaters (run 033).
+# Port registers of the core interface in a strip of their own along the
+# north edge: "outputs", "inputs" or both name which. Empty, no strip is
+# made and the port registers stand in the north band.
 set port_register_strip {}
 set port_register_utilization 0.30
 
